@@ -57,17 +57,20 @@ module freq_detect (
   // crossings inside one pair are a one-sample glitch and are both ignored.
   logic             cross_early;
   logic             cross_late;
+  logic             crossing_now;
   logic             crossing;
   logic [7:0]       ahead_sample;
   logic [7:0]       behind_sample;
   logic [9:0]       magnitude_ahead;
   logic [9:0]       magnitude_behind;
   logic [1:0]       quarter;
-  logic signed [3:0] offset;           // crossing position in quarters from the even sample
+  logic signed [3:0] offset_now;       // crossing position in quarters from the even sample
+  logic signed [3:0] offset;
+  logic             counted;           // pair counted by the run and spacing counters
 
   assign cross_early = prev_sample[7] ^ in_even[7];
   assign cross_late = in_even[7] ^ in_odd[7];
-  assign crossing = in_valid & (cross_early ^ cross_late);
+  assign crossing_now = in_valid & (cross_early ^ cross_late);
   assign ahead_sample = cross_early ? prev_sample : in_even;
   assign behind_sample = cross_early ? in_even : in_odd;
   assign magnitude_ahead = ahead_sample[7] ? 10'(-$signed(ahead_sample)) : 10'(ahead_sample);
@@ -85,7 +88,23 @@ module freq_detect (
     end
   end
 
-  assign offset = (cross_early ? -4'sd4 : 4'sd0) + $signed({2'b00, quarter});
+  assign offset_now = (cross_early ? -4'sd4 : 4'sd0) + $signed({2'b00, quarter});
+
+  // The counters see each crossing one cycle later, to split the crossing search from the mark
+  // tests.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+      crossing <= 1'b0;
+    end else begin
+      counted <= in_valid & ~clear;
+      crossing <= crossing_now & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset <= offset_now;
+  end
 
   // RUN LENGTHS
   logic [7:0]       run_count;         // quarters from the last crossing to the even sample
@@ -108,17 +127,20 @@ module freq_detect (
     end else if (crossing) begin
       run_count <= 8'(8'sd8 - 8'($signed(offset)));
       last_run <= run_length;
-    end else if (in_valid) begin
+    end else if (counted) begin
       run_count <= run_next[8] ? 8'hFF : run_next[7:0];
     end
   end
 
   // MARK CANDIDATES
   // A DVD mark is one run near the longest plausible run seen (14T against 11T at most in data).
-  // A CD mark is two such runs in a row (11T + 11T, never found in data).
+  // A CD mark is two long runs in a row (11T + 11T against 11T + 10T at most in data). Its test
+  // is on the sum of the two runs, where the crossing between them cancels, against the longest
+  // such sum seen; each run only has to pass a loose floor.
   logic             active_format;
-  logic [6:0]       peak;
-  logic [6:0]       threshold;
+  logic [7:0]       peak;
+  logic [7:0]       threshold;
+  logic [7:0]       run_floor;
   logic [7:0]       peak_limit;
   logic             run_plausible;
   logic             last_plausible;
@@ -133,14 +155,14 @@ module freq_detect (
     if (active_format) begin
       run_plausible = (run_length >= 8'd32) & (run_length <= 8'd68);
       last_plausible = (last_run >= 8'd32) & (last_run <= 8'd68);
-      long_run = crossing & run_plausible & last_plausible
-               & (run_length[6:0] >= threshold) & (last_run[6:0] >= threshold);
       mark_length = run_length + last_run;
+      long_run = crossing & run_plausible & last_plausible & (mark_length >= threshold)
+               & (run_length >= run_floor) & (last_run >= run_floor);
     end else begin
       run_plausible = (run_length >= 8'd44) & (run_length <= 8'd88);
       last_plausible = 1'b1;
-      long_run = crossing & run_plausible & (run_length[6:0] >= threshold);
       mark_length = run_length;
+      long_run = crossing & run_plausible & (run_length >= threshold);
     end
   end
 
@@ -156,9 +178,9 @@ module freq_detect (
       peak_age <= 14'd0;
     end else if (clear | apply_format | saturated) begin
       peak_age <= 14'd0;
-    end else if (crossing & run_plausible & (run_length > peak_limit)) begin
+    end else if (crossing & run_plausible & last_plausible & (mark_length > peak_limit)) begin
       peak_age <= 14'd0;
-    end else if (in_valid) begin
+    end else if (counted) begin
       peak_age <= peak_age_next[14] ? SPACING_LIMIT : peak_age_next[13:0];
     end
   end
@@ -210,29 +232,36 @@ module freq_detect (
       reference_length <= mark_length;
     end else if (saturated) begin
       reference_valid <= 1'b0;
-    end else if (in_valid) begin
+    end else if (counted) begin
       since_reference <= since_next[14] ? SPACING_LIMIT : since_next[13:0];
     end
   end
 
-  // The peak follows each accepted mark, so a slower or faster disc is followed.
+  // The peak follows each accepted mark, so a slower or faster disc is followed. A CD peak moves
+  // half way to each accepted mark, because a single mark stretched by noise would otherwise set
+  // a threshold that the next marks miss.
+  logic [7:0]       peak_average;
+
+  assign peak_average = 8'((9'(peak) + 9'(mark_length) + 9'd1) >> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak <= 7'd0;
+      peak <= 8'd0;
     end else if (clear | apply_format | saturated) begin
-      peak <= 7'd0;
+      peak <= 8'd0;
     end else if (accept) begin
-      peak <= (active_format & (last_run > run_length)) ? last_run[6:0] : run_length[6:0];
-    end else if (crossing & run_plausible & (run_length[6:0] > peak)) begin
-      peak <= run_length[6:0];
+      peak <= active_format ? peak_average : mark_length;
+    end else if (crossing & run_plausible & last_plausible & (mark_length > peak)) begin
+      peak <= mark_length;
     end
   end
 
   // Window centre: the reference mark's own length times 1488/14 (DVD, 106.25 used) or times
   // 588/22 (CD, 26.75 used), then plus and minus one sixteenth.
   always_ff @(posedge clk) begin
-    threshold <= active_format ? (peak - (peak >> 4)) : (peak - (peak >> 3));
-    peak_limit <= active_format ? (8'(peak) + 8'(peak >> 4)) : (8'(peak) + 8'(peak >> 3));
+    threshold <= active_format ? (peak - (peak >> 5)) : (peak - (peak >> 3));
+    run_floor <= (peak >> 1) - (peak >> 4);
+    peak_limit <= active_format ? (peak + (peak >> 4)) : (peak + (peak >> 3));
     if (active_format) begin
       expected <= (14'(reference_length) << 4) + (14'(reference_length) << 3)
                 + (14'(reference_length) << 1) + (14'(reference_length) >> 1)
@@ -248,6 +277,10 @@ module freq_detect (
 
   // STEP FROM SPACING
   // A serial shift-and-add multiply, one spacing bit a cycle; marks are hundreds of cycles apart.
+  // It starts one cycle after the accept, to keep the mark test off the wide load.
+  logic             start_product;
+  logic             reference_only;    // a new reference without an accepted spacing
+  logic [13:0]      accepted_spacing;
   logic [13:0]      multiplier;
   logic [32:0]      addend;
   logic [32:0]      product;
@@ -267,6 +300,20 @@ module freq_detect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_product <= 1'b0;
+      reference_only <= 1'b0;
+    end else begin
+      start_product <= accept & ~clear;
+      reference_only <= set_reference & ~accept & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_spacing <= spacing;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_busy <= 1'b0;
       product_done <= 1'b0;
       product_count <= 4'd0;
@@ -274,7 +321,7 @@ module freq_detect (
       product_busy <= 1'b0;
       product_done <= 1'b0;
       product_count <= 4'd0;
-    end else if (accept) begin
+    end else if (start_product) begin
       product_busy <= 1'b1;
       product_done <= 1'b0;
       product_count <= 4'd0;
@@ -288,8 +335,8 @@ module freq_detect (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      multiplier <= spacing;
+    if (start_product) begin
+      multiplier <= accepted_spacing;
       addend <= 33'(active_format ? SCALE_CD : SCALE_DVD);
       product <= 33'd0;
     end else if (product_busy) begin
@@ -325,7 +372,7 @@ module freq_detect (
       locked <= 1'b0;
       last_step_valid <= 1'b0;
       mismatch_count <= 2'd0;
-    end else if (set_reference & ~accept) begin
+    end else if (reference_only) begin
       freq_load <= 1'b0;
       last_step_valid <= 1'b0;
     end else if (product_done & ~locked) begin

@@ -18,8 +18,8 @@ module interpolator (
   // The cubic Lagrange (Farrow) polynomials are evaluated here for 128 values of mu, taken at
   // the middle of each bin, so the datapath is one multiply stage and one add stage instead of
   // three serial Horner multiplies. Row: {|w-1| 6b, w0 9b, w1 9b, |w2| 6b}, units 2^-9.
-  typedef logic [29:0] weight_row_t;
-  typedef weight_row_t weight_table_t [128];
+  // The table is one packed vector, so that every simulator accepts it as a parameter.
+  typedef logic [128*30-1:0] weight_table_t;
 
   function automatic weight_table_t weight_table_build();
     weight_table_t rows;
@@ -34,7 +34,7 @@ module interpolator (
       inner_late = int'((1.0 + mu) * mu * (2.0 - mu) / 2.0 * 512.0);
       outer_late = int'((1.0 + mu) * mu * (1.0 - mu) / 6.0 * 512.0);
       inner_early = 9'(512 + outer_early + outer_late - inner_late);
-      rows[index] = {outer_early[5:0], inner_early, inner_late[8:0], outer_late[5:0]};
+      rows[30 * index +: 30] = {outer_early[5:0], inner_early, inner_late[8:0], outer_late[5:0]};
     end
     return rows;
   endfunction
@@ -154,7 +154,7 @@ module interpolator (
       for (int tap = 0; tap < 4; tap++) begin
         a_sample[slot][tap] <= samples[3'(a_base[slot] + 4'(tap))];
       end
-      a_weight[slot] <= WEIGHTS[a_mu[slot]];
+      a_weight[slot] <= WEIGHTS[30 * a_mu[slot] +: 30];
     end
   end
 

@@ -7,6 +7,7 @@ module lms_update #(
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               lms_en,
+  input  logic               locked,
   input  logic [3:0]         lms_shift,
   input  logic               dly_valid,
   input  logic [9:0]         dly_x0,
@@ -22,11 +23,11 @@ module lms_update #(
 
   initial begin
     assert (TAPS >= 9 && TAPS <= 15);
-    assert (MAIN_TAP >= 1 && MAIN_TAP <= TAPS - 2);
+    assert (MAIN_TAP >= 2 && MAIN_TAP <= TAPS - 3);
   end
 
-  localparam int ATOMS = TAPS - 2;
   localparam int PRIME_PAIRS = (TAPS + 1) / 2;
+  localparam int CURVES = MAIN_TAP + 2;
 
   // TARGET LEVELS
   function automatic logic signed [11:0] target_level(input logic [4:0] pattern);
@@ -107,10 +108,11 @@ module lms_update #(
 
   // SECOND DIFFERENCES OF THE INPUT
   // curvature[i] holds x(n+1) - 2x(n) + x(n-1) for the input two pairs back. Correlating the
-  // error with these gives the gradient along each (1, -2, 1) atom directly.
+  // error with these gives the gradient along each (1, -2, 1) atom directly. Only the atoms
+  // centred on MAIN_TAP - 1 .. MAIN_TAP + 1 are needed.
   logic [9:0]         last_x0;
   logic [9:0]         last_x1;
-  logic signed [11:0] curvature [TAPS-1];
+  logic signed [11:0] curvature [CURVES];
   logic signed [11:0] curvature_new0;
   logic signed [11:0] curvature_new1;
   logic               curvature_clk;
@@ -133,7 +135,7 @@ module lms_update #(
     if (!rst_n) begin
       last_x0 <= 10'd0;
       last_x1 <= 10'd0;
-      for (int index = 0; index < TAPS - 1; index++) begin
+      for (int index = 0; index < CURVES; index++) begin
         curvature[index] <= 12'sd0;
       end
     end else begin
@@ -141,26 +143,31 @@ module lms_update #(
       last_x1 <= in_x1;
       curvature[0] <= curvature_new1;
       curvature[1] <= curvature_new0;
-      for (int index = 2; index < TAPS - 1; index++) begin
+      for (int index = 2; index < CURVES; index++) begin
         curvature[index] <= curvature[index - 2];
       end
     end
   end
 
-  // ATOM GRADIENTS
-  // The pair in the sign stage is (x(2n), x(2n+1)); curvature[0] is centred on x(2n), so
-  // atom j (centred on tap j) sees curvature[j] with y0 and curvature[j - 1] with y1.
-  logic signed [12:0] gradient [ATOMS];
+  // SYMMETRIC ATOM GRADIENTS
+  // The pair in the sign stage is (x(2n), x(2n+1)); curvature[0] is centred on x(2n), so the
+  // atom centred on tap j sees curvature[j] with y0 and curvature[j - 1] with y1. The LMS moves
+  // only along outer = (1, -2, 2, -2, 1) on MAIN_TAP - 2 .. MAIN_TAP + 2 (the atoms on
+  // MAIN_TAP - 1 and MAIN_TAP + 1 tied) and inner = (1, -2, 1) on MAIN_TAP - 1 .. MAIN_TAP + 1.
+  // Both are even about the main tap, so the equalizer keeps its linear phase and cannot shift
+  // the sampling phase away from the timing loop.
+  logic signed [13:0] gradient_outer;
+  logic signed [13:0] gradient_inner;
   logic               gradient_valid;
 
-  function automatic logic signed [12:0] signed_term(input logic [1:0] sign,
-                                                     input logic signed [11:0] value);
+  function automatic logic signed [13:0] signed_term(input logic [1:0] sign,
+                                                     input logic signed [12:0] value);
     if (!sign[0]) begin
-      return 13'sd0;
+      return 14'sd0;
     end else if (sign[1]) begin
-      return -13'(value);
+      return -14'(value);
     end else begin
-      return 13'(value);
+      return 14'(value);
     end
   endfunction
 
@@ -173,34 +180,41 @@ module lms_update #(
   end
 
   always_ff @(posedge clk) begin
-    for (int atom = 0; atom < ATOMS; atom++) begin
-      gradient[atom] <= signed_term(sign0, curvature[atom + 1])
-                      + signed_term(sign1, curvature[atom]);
-    end
+    gradient_outer <= signed_term(sign0, 13'(curvature[MAIN_TAP - 1]) + 13'(curvature[MAIN_TAP + 1]))
+                    + signed_term(sign1, 13'(curvature[MAIN_TAP - 2]) + 13'(curvature[MAIN_TAP]));
+    gradient_inner <= signed_term(sign0, 13'(curvature[MAIN_TAP]))
+                    + signed_term(sign1, 13'(curvature[MAIN_TAP - 1]));
   end
 
   // STEP SCALING
   // Each atom keeps an 8-bit residue below the tap LSB, so steps far smaller than one LSB per
   // pair still add up; the long decision delay needs such small steps to stay stable. Rounding
   // half away from zero keeps the scaled gradient free of a constant bias.
-  logic signed [12:0] rounded [ATOMS];
-  logic signed [5:0]  scaled [ATOMS];
-  logic [7:0]         residue [ATOMS];
-  logic signed [13:0] total [ATOMS];
+  // Updates wait for lock, because decisions taken while the rate is still wrong would pull the
+  // taps away from the target.
+  logic signed [13:0] gradient [2];
+  logic signed [13:0] rounded [2];
+  logic signed [6:0]  scaled [2];
+  logic [7:0]         residue [2];
+  logic signed [14:0] total [2];
+  logic               adapt;
   logic               scaled_valid;
-  logic signed [13:0] round_up;
-  logic signed [13:0] round_down;
+  logic signed [14:0] round_up;
+  logic signed [14:0] round_down;
   logic               residue_clk;
 
-  assign round_up = (lms_shift == 4'd0) ? 14'sd0 : (14'sd1 <<< (lms_shift - 4'd1));
-  assign round_down = (lms_shift == 4'd0) ? 14'sd0 : (round_up - 14'sd1);
+  assign adapt = lms_en & locked;
+  assign gradient[0] = gradient_outer;
+  assign gradient[1] = gradient_inner;
+  assign round_up = (lms_shift == 4'd0) ? 15'sd0 : (15'sd1 <<< (lms_shift - 4'd1));
+  assign round_down = (lms_shift == 4'd0) ? 15'sd0 : (round_up - 15'sd1);
 
   always_comb begin
-    for (int atom = 0; atom < ATOMS; atom++) begin
-      logic signed [13:0] biased;
-      biased = 14'(gradient[atom]) + (gradient[atom][12] ? round_down : round_up);
-      rounded[atom] = 13'(biased >>> lms_shift);
-      total[atom] = $signed({6'b000000, residue[atom]}) + 14'(rounded[atom]);
+    for (int atom = 0; atom < 2; atom++) begin
+      logic signed [14:0] biased;
+      biased = 15'(gradient[atom]) + (gradient[atom][13] ? round_down : round_up);
+      rounded[atom] = 14'(biased >>> lms_shift);
+      total[atom] = $signed({7'b0000000, residue[atom]}) + 15'(rounded[atom]);
     end
   end
 
@@ -208,39 +222,39 @@ module lms_update #(
     if (!rst_n) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= gradient_valid & lms_en;
+      scaled_valid <= gradient_valid & adapt;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int atom = 0; atom < ATOMS; atom++) begin
-      scaled[atom] <= total[atom][13:8];
+    for (int atom = 0; atom < 2; atom++) begin
+      scaled[atom] <= total[atom][14:8];
     end
   end
 
   clock_gate u_residue_gate (
     .clk         (clk),
-    .enable      ((gradient_valid & lms_en) | ~rst_n),
+    .enable      ((gradient_valid & adapt) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (residue_clk)
   );
 
   always_ff @(posedge residue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int atom = 0; atom < ATOMS; atom++) begin
+      for (int atom = 0; atom < 2; atom++) begin
         residue[atom] <= 8'd0;
       end
     end else begin
-      for (int atom = 0; atom < ATOMS; atom++) begin
+      for (int atom = 0; atom < 2; atom++) begin
         residue[atom] <= total[atom][7:0];
       end
     end
   end
 
   // TAP STEPS
-  // Each tap moves by -(a[k-1] - 2a[k] + a[k+1]), a sum of whole atoms, so the sum of the taps
-  // and their first moment never change.
-  logic signed [15:0] delta [TAPS];
+  // Taps move by minus (outer * a_outer + inner * a_inner), whole atoms, so the sum of the taps
+  // and their first moment never change. Index 0 is MAIN_TAP - 2.
+  logic signed [15:0] delta [5];
   logic               delta_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,66 +266,71 @@ module lms_update #(
   end
 
   always_ff @(posedge clk) begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      logic signed [15:0] left;
-      logic signed [15:0] centre;
-      logic signed [15:0] right;
-      left = 16'sd0;
-      centre = 16'sd0;
-      right = 16'sd0;
-      if (tap >= 2) begin
-        left = 16'(scaled[tap - 2]);
-      end
-      if (tap >= 1 && tap <= ATOMS) begin
-        centre = 16'(scaled[tap - 1]);
-      end
-      if (tap <= ATOMS - 1) begin
-        right = 16'(scaled[tap]);
-      end
-      delta[tap] <= centre + centre - left - right;
-    end
+    delta[0] <= -16'(scaled[0]);
+    delta[1] <= 16'(scaled[0]) + 16'(scaled[0]) - 16'(scaled[1]);
+    delta[2] <= 16'(scaled[1]) + 16'(scaled[1]) - 16'(scaled[0]) - 16'(scaled[0]);
+    delta[3] <= 16'(scaled[0]) + 16'(scaled[0]) - 16'(scaled[1]);
+    delta[4] <= -16'(scaled[0]);
   end
 
   // TAP ACCUMULATORS
-  logic signed [15:0] taps [TAPS];
-  logic signed [16:0] updated [TAPS];
-  logic [TAPS-1:0]    overflow;
+  // Taps outside MAIN_TAP - 2 .. MAIN_TAP + 2 are not adapted and keep their ring value.
+  logic signed [16:0] updated [5];
+  logic [4:0]         overflow;
   logic               update;
   logic [TAPS-1:0]    write_hit;
   logic [TAPS-1:0]    tap_clk;
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      updated[tap] = 17'(taps[tap]) + 17'(delta[tap]);
-      overflow[tap] = updated[tap][16] != updated[tap][15];
       write_hit[tap] = write_enable & (write_index == 4'(tap));
     end
   end
 
   // An update that would overflow any tap is dropped whole, so the two sums still hold.
-  assign update = delta_valid & lms_en & (overflow == '0);
+  assign update = delta_valid & adapt & (overflow == '0);
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+    localparam bit ADAPTED = tap >= MAIN_TAP - 2 && tap <= MAIN_TAP + 2;
+
+    logic [15:0] accumulator;
+    logic        load;
+
     clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (update | write_hit[tap] | ~rst_n),
+      .enable      (load | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tap_clk[tap])
     );
 
-    logic [15:0] accumulator;
+    if (ADAPTED) begin : g_adapted
+      localparam int SLOT = tap - MAIN_TAP + 2;
 
-    always_ff @(posedge tap_clk[tap] or negedge rst_n) begin
-      if (!rst_n) begin
-        accumulator <= (tap == MAIN_TAP) ? 16'h4000 : 16'h0000;
-      end else if (write_hit[tap]) begin
-        accumulator <= write_data;
-      end else begin
-        accumulator <= updated[tap][15:0];
+      assign updated[SLOT] = 17'($signed(accumulator)) + 17'(delta[SLOT]);
+      assign overflow[SLOT] = updated[SLOT][16] != updated[SLOT][15];
+      assign load = update | write_hit[tap];
+
+      always_ff @(posedge tap_clk[tap] or negedge rst_n) begin
+        if (!rst_n) begin
+          accumulator <= (tap == MAIN_TAP) ? 16'h4000 : 16'h0000;
+        end else if (write_hit[tap]) begin
+          accumulator <= write_data;
+        end else begin
+          accumulator <= updated[SLOT][15:0];
+        end
+      end
+    end else begin : g_fixed
+      assign load = write_hit[tap];
+
+      always_ff @(posedge tap_clk[tap] or negedge rst_n) begin
+        if (!rst_n) begin
+          accumulator <= 16'h0000;
+        end else begin
+          accumulator <= write_data;
+        end
       end
     end
 
-    assign taps[tap] = accumulator;
     assign tap_coeff[16 * tap +: 16] = accumulator;
   end
 

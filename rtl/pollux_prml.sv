@@ -1,6 +1,6 @@
 // Adaptive PRML read detector: ADC lanes in, channel-bit words out.
 module pollux_prml #(
-  parameter int TAPS = 11
+  parameter int TAPS = 9
 ) (
   input  logic        clk_adc,
   input  logic [7:0]  adc_even,
@@ -314,6 +314,10 @@ module pollux_prml #(
     .tag_error (tag_error_out)
   );
 
+  // Levels adapt only once the timing loop has locked
+  logic level_adapt_enable;
+  assign level_adapt_enable = ref_enable & locked;
+
   ref_adapt u_ref_adapt (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
@@ -322,7 +326,7 @@ module pollux_prml #(
     .dec_bits     (dec_bits),
     .sample0      (dly_y0),
     .sample1      (dly_y1),
-    .ref_enable   (ref_enable),
+    .ref_enable   (level_adapt_enable),
     .ref_shift    (ref_shift),
     .write_enable (level_write_enable),
     .write_index  (level_write_index),
@@ -338,6 +342,7 @@ module pollux_prml #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .lms_en       (lms_enable),
+    .locked       (locked),
     .lms_shift    (lms_shift),
     .dly_valid    (dec_valid),
     .dly_x0       (dly_x0),
