@@ -86,7 +86,8 @@ module interpolator (
   // The oldest pair goes once slot 0 no longer reaches back into it.
   assign drop = (advanced[17:14] >= 4'd3) & (fill != 3'd0);
   assign fill_kept = fill - {2'b00, drop};
-  assign rd_pop = rd_valid & ~flush & (fill_kept != 3'd4);
+  // While stopped, pairs are read and dropped so that the FIFO never overflows
+  assign rd_pop = rd_valid & (~run | (~restart & (fill_kept != 3'd4)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
