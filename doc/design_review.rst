@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and who had only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show. Rows R1 to R9 come from the first review and rows S1 to
+S6 from the second, which checked the fixed plan. Every fix below is in the
+specification, and no requirement was eased.
+
+Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With L = 64 every column leaves the LIFO exactly 256 pairs after it
+       was written, not 3L. With the pipeline registers D is at least 258, so
+       a 256-word delay line returns the pair written two pairs earlier, and
+       both adaptations learn from the wrong samples.
+     - serious
+     - L = 48, so D = 4L + 5 = 197, under the limit of 255. The survivor
+       memory uses 192 words.
+     - Sequence-tag assertion in ``delay_line``, and STATUS.TAG_ERROR read at
+       the end of every bench run. Elaboration check of D in ``traceback``
+       and ``delay_line``. ``+test=taps`` adapts on a wide spot (strong ISI) with correct
+       output.
+   * - R2
+     - At 4x DVD a pair is valid in 65% of cycles. Seven stages that advance
+       only on valid pairs stretch the loop to 16 to 19 cycles, while a
+       160 Mb/s phase step still shows 12.
+     - serious
+     - Stage registers advance every cycle and carry the valid flag. Only
+       history registers shift on a valid pair.
+     - ``+test=loopstep``, quarter-bit phase steps at 4x DVD, 24x CD and
+       the full rate, with FIFO-empty cycles. ``python3 model/run_long.py
+       latency``.
+   * - R3
+     - rst_adc_n alone at pointer 13 clears three Gray bits at once. The core
+       can read 19 pairs that were never written, which can fake a 14T mark.
+       With rst_core_n alone the lanes still fill the FIFO.
+     - serious
+     - Each side learns of the other's reset through a synchronized ready
+       level (see S3). Neither side moves until the other is ready, and the
+       core restarts frequency acquisition.
+     - ``+test=resets``, each reset alone in mid-traffic at several pointer
+       values and once with clk_adc stopped, with a pair and a read in the
+       first cycle after release.
+   * - R4
+     - With rst_core_n held, a ring write raises a request that is never
+       acknowledged. The node stalls the ring, reports a write that never
+       happened, or lands it after the reset. With rst_ring_n alone the held
+       address can clear while the core samples it.
+     - serious
+     - core_ready makes the node answer 0x82 without a request. ring_ready
+       drops a pending request. The core captures address and data into its
+       own flops.
+     - ``+test=resets``, ring reads and writes at each handshake phase during
+       each reset and in the first ring cycle after release, with no register
+       change while either side is in reset.
+   * - R5
+     - At 4x DVD a hidden mark doubles the count to 3982 samples and halves
+       the NCO step, a false 14T doubles it, a blank stretch wraps the counter
+       and a format write mid-count divides a DVD count by the CD frame.
+     - serious
+     - Spacings are accepted only in a window around the nominal frame, the
+       counter saturates, the step is set only while unlocked, and a format
+       change waits for a sync mark.
+     - ``+test=syncfault`` at 4x DVD, with a dropped mark, false marks and a
+       blank stretch, the mean NCO step moving under 0.1% and the output
+       judged throughout.
+   * - R6
+     - A CD frame is 36 words and 12 bits. Packed without a break, the sync
+       starts at bit 3, 7 or 11 in three frames of four, which one flag per
+       word cannot show.
+     - moderate
+     - Packing restarts at each mark. The CD frame's 37th word carries 12
+       bits in [15:4] with zeros below.
+     - ``+test=cd24x``, eight frames or more, every flagged word and fill bit
+       checked.
+   * - R7
+     - A 0.1T phase shift can be matched by the taps convolved with a
+       fractional delay, with the same output. Noise walks the main tap toward
+       the end of the tap line over long reads.
+     - moderate
+     - Superseded by S4, which fixes the gain and the delay of the taps
+       exactly.
+     - ``python3 model/run_long.py long``, 1.5 Mbit with noise, centroid
+       2.000 throughout. ``+test=taps`` reads the taps over the ring.
+   * - R8
+     - The floorplan did not close against the macro LEF sizes. The band was
+       317 um, survivor slots were narrower than the macros, read address
+       pins sat on the outer channel, and taps made the utilization 49%.
+     - moderate
+     - Band heights derived from the outline (277 and 375 um on the first
+       synthesis), slots one macro wide with 60 um side channels, read ports
+       toward the band, and a core sized with the taps.
+     - ``scripts/check_floorplan.py`` in ``make ci-flow`` on the placed
+       database (boxes, orientations, channels, band height, utilization 48%
+       within half a point).
+   * - R9
+     - No failure shown. The macro's read time may scale like the cells from
+       typical to slow, beyond the 10% derate, and the clk_core tree was
+       estimated at 3.2 to 3.5 ns against 3.5 ns.
+     - note
+     - No fix. The traceback read path keeps 1.5 ns of slack at the slow
+       corner beyond the derate, its figures are marked as estimates, and the
+       clk_core trunk is designed.
+     - Sign-off timing of the traceback path at the slow corner, and the
+       clock tree's insertion report.
+   * - S1
+     - A phase detector that compares against the adaptive levels lets the
+       phase drift, because the levels absorb a slow phase shift as edge
+       shift and the loop then sees no error.
+     - serious
+     - The reference waveform comes from the tentative bits and the fixed
+       target levels.
+     - ``python3 model/run_long.py drift``, fixed against adaptive
+       reference over 400 kbit. ``+test=dvd4x`` tracks with level adaptation
+       on.
+   * - S2
+     - The 13-cycle budget left out the main-tap delay and pairing. With the
+       main tap at the centre that is 5 samples, 3.8 cycles at 4x DVD, so the
+       loop needed 15.8 cycles.
+     - serious
+     - Main tap at index 2 (third newest), stages merged to 8 registers and
+       the NCO phase register, and the total counted with the tap delay and
+       pairing, 9.5 to 13 cycles.
+     - ``python3 model/run_long.py latency`` (worst 13 at 4x DVD and 24x CD,
+       11 at 159.84 Mb/s). ``+test=loopstep``.
+   * - S3
+     - A foreign reset that clears running flops asynchronously can land
+       mid-cycle in the other domain and leave half-updated state, since it
+       is not timed against that domain's clock.
+     - serious
+     - Foreign resets cross only as synchronized ready levels used
+       synchronously. Only the FIFO write side is cleared by a foreign reset
+       asynchronously, and its pointer clear waits 4 clk_adc cycles behind
+       writer_ready.
+     - ``+test=resets``, and the sign-off clock-domain crossing check.
+   * - S4
+     - Holding the centre tap and the difference of its neighbours does not
+       hold the gain or the delay, because the outer taps can still move the
+       sum of the taps and their centroid.
+     - serious
+     - Updates built from (1, -2, 1) atoms, which keep sum c_k and sum k c_k
+       exactly constant. Since those sums alone still let the phase walk
+       (0.21 T in the model with all atoms), only two combinations symmetric
+       about the main tap are used.
+     - ``python3 model/run_long.py long`` (phase within 0.004 T) and the same
+       with ``--atoms all`` for comparison. ``+test=taps`` checks both sums
+       over the ring.
+   * - S5
+     - One missed CD mark leaves packing running on, so the next frame is
+       misaligned until a mark returns.
+     - moderate
+     - The output restarts packing at the nominal frame length anyway, flags
+       that word with demod_sync and sets SYNC_MISSED. While tracking, marks
+       are accepted only within 8 bits of the due bit, so a false mark does
+       not split a frame either.
+     - ``+test=cd24x`` (a missing CD mark) and ``+test=syncfault`` (a missing
+       DVD mark), with SYNC_MISSED read and cleared. ``python3
+       model/run_long.py flywheel``.
+   * - S6
+     - demod_data could have carried NRZ levels, which the demodulator cannot
+       read as channel bits.
+     - serious
+     - demod_data carries NRZI channel bits (1 = transition), b_n xor b_(n-1)
+       continuous across words and syncs.
+     - Every bench run checks each word against the channel bits that the
+       bench wrote (``+test=dvd4x`` and ``+test=cd24x`` above all).
