@@ -1,0 +1,241 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+PROJECT_DIR := $(CURDIR)
+BUILD       ?= $(PROJECT_DIR)/build/flow
+STAMPS      := $(BUILD)/stamps
+DB          := $(BUILD)/db
+VIEWS       := $(BUILD)/views
+HANDOFF     := $(PROJECT_DIR)/build/views
+NUM_CORES   ?= 8
+
+VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+RESULTS = $(BUILD)/orfs/results/sky130hd/pollux_prml/base
+LOGS    = $(BUILD)/orfs/logs/sky130hd/pollux_prml/base
+
+SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS = $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name).lef $(VIEWS)/$(name)_TT_1p8V_25C.lib \
+	$(VIEWS)/$(name)_TT_1p8V_25C_fast.lib)
+
+SDC = flow/constraints/pollux_prml.sdc
+
+# Inputs of each stage beyond those of the stage before it
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk \
+	$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+SIZE_INPUTS = $(SDC) flow/floorplan.mk flow/floorplan_size.tcl flow/macros.tcl flow/tapcell.tcl flow/scan_common.tcl
+FLOORPLAN_INPUTS = $(BUILD)/floorplan_size.mk flow/pins.tcl flow/scan_replace.tcl flow/regions.tcl flow/pdn.tcl \
+	flow/grid_check.tcl
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
+PLACE_INPUTS = flow/padding.tcl flow/place_report.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_post.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_setup.tcl
+
+.PHONY: all synth floorplan global_place place cts route final views signoff \
+	ci ci-flow check-floorplan check-floorplan-mutants picture clean FORCE
+all: place
+
+# STAMPS
+# A stage runs again when the hash of its inputs changes, not their dates.
+# Each hash also covers the stage before it, so a change runs every later
+# stage, and is taken once that stage is done, since some inputs (the
+# outline) are made by it. $(call hash,NAME,UPSTREAM,FILES)
+define hash
+	@mkdir -p $(STAMPS)
+	@{ cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null; $(if $(3),sha256sum $(3),true) | sed 's|$(PROJECT_DIR)/||'; \
+	   openroad -version; yosys -V; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
+endef
+
+# RUN-TIME SRAM VIEWS
+# Liberty without the 0.04 ns pin slew limit, which stops repair_design at the
+# slow corner, and a second copy under its own library name for the fast
+# corner; LEF with an antenna gate area on every input pin, which the kit's
+# abstract lacks.
+$(VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(VIEWS)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(VIEWS)/%_TT_1p8V_25C_fast.lib: $(VIEWS)/%_TT_1p8V_25C.lib
+	sed '1,5s/^library *( *\([A-Za-z0-9_]*\) *)/library (\1_fast)/' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(VIEWS)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+# SYNTHESIS
+$(STAMPS)/synth.hash: FORCE
+	$(call hash,synth,,$(SYNTH_INPUTS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(SRAM_VIEWS)
+	@test -n "$(VERILOG_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	rm -f $(RESULTS)/1_*
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@mkdir -p $(DB)
+	cp $(RESULTS)/1_2_yosys.v $(DB)/synth.v
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# OUTLINE
+# The constraints join here, so that a change to them does not synthesize again
+$(STAMPS)/size.hash: FORCE | $(STAMPS)/synth.done
+	$(call hash,size,synth,$(SIZE_INPUTS))
+
+$(STAMPS)/size.done: $(STAMPS)/size.hash $(STAMPS)/synth.done
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_synth.odb $(DB)/synth.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/floorplan_size.tcl RUN_LOG_NAME_STEM=floorplan_size
+	touch $@
+
+# FLOORPLAN
+$(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/size.done
+	$(call hash,floorplan,size,$(FLOORPLAN_INPUTS))
+
+# ORFS repairs setup in the floorplan step on wire-load estimates, before any
+# net is buffered; the reset and scan enable nets then fail everywhere, and
+# the loop runs for many minutes without gain. The margin switches it off.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/size.done
+	rm -f $(RESULTS)/2_*
+	$(ORFS) SETUP_SLACK_MARGIN=-1000 do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(DB)/floorplan.odb
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# PLACEMENT
+$(STAMPS)/global_place.hash: FORCE | $(STAMPS)/floorplan.done
+	$(call hash,global_place,floorplan,$(GLOBAL_PLACE_INPUTS))
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.hash $(STAMPS)/floorplan.done
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(DB)/global_place.odb
+	touch $@
+
+global_place: $(STAMPS)/global_place.done
+
+$(STAMPS)/place.hash: FORCE | $(STAMPS)/global_place.done
+	$(call hash,place,global_place,$(PLACE_INPUTS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $(DB)/place.odb
+	touch $@
+
+$(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl flow/picture.py
+	ODB_FILE=$(DB)/place.odb DEF_FILE=$(BUILD)/place_picture.def \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	klayout -b -r flow/picture.py -rd def_file=$(BUILD)/place_picture.def -rd png=$@ \
+		-rd lefs="$(filter %.lef,$(SRAM_VIEWS))" >> $(BUILD)/picture.log 2>&1
+	test -s $@
+
+picture: $(BUILD)/place.png
+
+place: $(STAMPS)/place.done $(BUILD)/place.png
+	python3 scripts/check_floorplan.py $(DB)/place.odb
+
+# CLOCK TREE, ROUTING AND FINISHING
+$(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
+	$(call hash,cts,place,$(CTS_INPUTS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(DB)/cts.odb
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
+	$(call hash,route,cts,$(ROUTE_INPUTS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(DB)/route.odb
+	touch $@
+
+route: $(STAMPS)/route.done
+
+$(STAMPS)/final.hash: FORCE | $(STAMPS)/route.done
+	$(call hash,final,route,)
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $(DB)/final.odb
+	cp $(RESULTS)/6_final.gds $(DB)/final.gds
+	touch $@
+
+final: $(STAMPS)/final.done
+
+# HAND-OFF VIEWS
+$(STAMPS)/views.done: $(STAMPS)/final.done flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	cp $(DB)/final.gds $(HANDOFF)/pollux_prml.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/pollux_prml.v
+	cp $(SDC) $(HANDOFF)/pollux_prml.sdc
+	for corner in slow fast; do \
+		SIGNOFF_MODE=func VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(ORFS) run \
+			RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	touch $@
+
+views: $(STAMPS)/views.done
+
+# CHECKS
+# The flow through global placement stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply pin.
+ci-flow: $(STAMPS)/global_place.done
+	for mode in flow func shift; do \
+		SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_placed.tcl \
+			RUN_LOG_NAME_STEM=check_placed_$$mode CHECK_DB=$(DB)/global_place.odb || exit 1; \
+		! grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $(LOGS)/check_placed_$$mode.log \
+			|| { echo "ci-flow: constraints of mode $$mode do not read cleanly"; exit 1; }; \
+	done
+	python3 scripts/check_floorplan.py $(DB)/global_place.odb
+
+check-floorplan: $(STAMPS)/global_place.done
+	python3 scripts/check_floorplan.py $(DB)/global_place.odb
+
+# The floorplan check must fail on a database that breaks each rule
+check-floorplan-mutants: $(STAMPS)/global_place.done
+	for mutation in $$(python3 scripts/check_floorplan.py --list-mutations); do \
+		if python3 scripts/check_floorplan.py --mutate $$mutation $(DB)/global_place.odb > $(BUILD)/mutant_$$mutation.log 2>&1; then \
+			echo "mutant $$mutation: not caught"; exit 1; \
+		else \
+			echo "mutant $$mutation: caught: $$(grep FAIL $(BUILD)/mutant_$$mutation.log | head -1)"; \
+		fi; \
+	done
+
+signoff: views
+	signoff run signoff/pollux_prml.toml
+
+ci:
+	@passed=0; failed=0; \
+	for step in "signoff run signoff/pollux_prml.toml --only lock,design,bench" \
+	            "$(MAKE) --no-print-directory ci-flow" \
+	            "signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb"; do \
+		echo "=== $$step"; \
+		if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/orfs $(STAMPS) $(DB) $(VIEWS) $(HANDOFF)

@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set edge [expr {round($::env(MACRO_EDGE_UM) * $dbu)}]
+set channel [expr {round($::env(MACRO_CHANNEL_UM) * $dbu)}]
+set scale [expr {double([$core dx]) / (2690.0 * $dbu)}]
+
+proc snap_up {value origin step} {
+    return [expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}]
+}
+
+proc snap_down {value origin step} {
+    return [expr {$origin + int(floor(double($value - $origin) / $step)) * $step}]
+}
+
+# SLOTS
+# Instance, master, row, and x in the 2690 um plan (scaled to the core) or
+# the SRAM that it follows one channel to the east. The north row is
+# mirrored so that every read port faces the middle band.
+set slots {
+    u_dly_in  sky130_sram_1kbyte_1rw1r_32x256_8 north 560
+    u_dly_out sky130_sram_1kbyte_1rw1r_32x256_8 south 560
+    u_surv_a0 sky130_sram_1kbyte_1rw1r_8x1024_8 north 1400
+    u_surv_a1 sky130_sram_1kbyte_1rw1r_8x1024_8 south 1400
+    u_surv_b0 sky130_sram_1kbyte_1rw1r_8x1024_8 north u_surv_a0
+    u_surv_b1 sky130_sram_1kbyte_1rw1r_8x1024_8 south u_surv_a1
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+    }
+}
+
+# PLACE
+set placed [dict create]
+foreach {key master_name row anchor} $slots {
+    set matches {}
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq $master_name
+            && ([string match "${key}/*" $name] || [string match "*/${key}/*" $name])} {
+            lappend matches $inst
+        }
+    }
+    if {[llength $matches] != 1} {
+        utl::error FLW 901 "macros.tcl: [llength $matches] instances of $master_name under $key, expected one"
+    }
+    set inst [lindex $matches 0]
+    set master [$inst getMaster]
+
+    if {[string is double $anchor]} {
+        set x [snap_up [expr {[$core xMin] + round($anchor * $scale * $dbu)}] [$core xMin] $site_width]
+    } else {
+        set x [snap_up [expr {[[[dict get $placed $anchor] getBBox] xMax] + $channel}] [$core xMin] $site_width]
+    }
+    if {$row eq "north"} {
+        set orient MX
+        set y [snap_down [expr {[$core yMax] - $edge - [$master getHeight]}] [$core yMin] $row_height]
+    } else {
+        set orient R0
+        set y [snap_up [expr {[$core yMin] + $edge}] [$core yMin] $row_height]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set placed $key $inst
+
+    set box [$inst getBBox]
+    puts [format "macros.tcl: %-40s %-2s (%9.3f %9.3f) (%9.3f %9.3f)" [$inst getName] $orient \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+if {[llength $macros] != [dict size $placed]} {
+    utl::error FLW 902 "macros.tcl: [llength $macros] macros in the netlist, [dict size $placed] slots"
+}
