@@ -226,11 +226,18 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 signoff: views
 	signoff run signoff/pollux_prml.toml
 
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts them
+CI_STEPS = \
+	"sh scripts/lint.sh" \
+	"signoff run signoff/pollux_prml.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function" \
+	"$(MAKE) --no-print-directory ci-flow" \
+	"$(MAKE) --no-print-directory check-floorplan-mutants" \
+	"signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb -j 8 --out build/signoff/ci_early"
+
 ci:
 	@passed=0; failed=0; \
-	for step in "signoff run signoff/pollux_prml.toml --only lock,design,bench" \
-	            "$(MAKE) --no-print-directory ci-flow" \
-	            "signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb"; do \
+	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
 	done; \
