@@ -1,0 +1,78 @@
+# Pollux-PRML
+
+Pollux-PRML (`pollux_prml`) is the adaptive PRML read detector of a 4x DVD and
+24x CD recorder chip. It captures the ADC's two 8-bit sample lanes on the west
+edge, recovers channel timing with an interpolator and a 13-cycle timing loop,
+equalizes to the (4, 9, 12, 9, 4) partial-response target, decides two bits
+per core cycle with an eight-state Viterbi detector whose reference levels
+adapt to the disc, and sends 16-bit words of NRZI channel bits to the
+demodulator on the east edge. It is one flat block in sky130hd at 80 MHz with
+six SRAM macros, configured over the chip's register ring.
+
+![Placed layout](runs/placement.png)
+
+The block is **not signed off**. The flow has reached detailed placement; the
+clock tree, routing and GDS have not been run yet. The specification is in
+`doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review
+findings in `doc/design_review.rst`.
+
+## Targets and measured results
+
+Runs are described in `runs/index.rst`; each figure names the commit of the
+RTL it was measured on.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.190 ns WNS, 0 TNS after placement, ideal clocks | P1, 30696f8 |
+| hold at ff | slack >= 0 | +0.166 ns after placement | P1, 30696f8 |
+| throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s | B1, 519a3f9 |
+| timing loop | <= 13 core cycles | 10.9 mean, 13 worst at 4x DVD (model estimate) | M2, da2980d |
+| final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | RTL, 519a3f9 |
+| starting utilization | 48% | 48.36% | P1, 30696f8 |
+| outline | 2:1 | die 2632.96 x 1316.48 um | P1, 30696f8 |
+| macro area | >= 1,194,000 um2 | 1,194,518 um2 | P1, 30696f8 |
+| planned size | about 39,000 cells | 64,934 logic cells at TAPS = 9 | S2, 30696f8 |
+| bench mutants | 26 of 30, 14 of 20 control | 18 of 30, 17 of 20 | B1, 519a3f9 |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns | not run | |
+| clk_adc insertion | 1.0 to 2.0 ns | not run | |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | not run | |
+| static IR drop | < 3% per rail | not run (4.2 to 6.1 mV estimated in the specification) | |
+| signal layers | met1 to met4 | set in the flow, not routed | |
+| coverage | 90% lines and branches | not run (from RTL freeze) | |
+
+## Open
+
+- Clock trees, routing, GDS, the whole sign-off run and the hand-off views.
+- Mutants: 18 of 30 caught, listed in `signoff/pending` with the survivors'
+  causes in `runs/b1_bench_mutants.rst`.
+- Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`).
+  The locked `cells = 78000` calls itself twice the plan, so the size check
+  passes where 1.5 times 39,000 would not; listed as `cells_plan`.
+- The loop budget has no margin in its rare worst case (13 cycles when a pair
+  waits for FIFO data), a model figure.
+- RTL freeze is not declared, and the outline still follows each synthesis.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off and
+is configured in `signoff/pollux_prml.toml`, and OpenROAD with
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with
+sky130_fd_sc_hd and its SRAM macros (`$PDK_ROOT`).
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make ci`: lint, the
+function checks (lock, design, bench, mutants), the flow through global
+placement with its constraint and floorplan checks, the floorplan check's
+mutations, and `signoff run --early` on the placed database.
+
+| command | result |
+|---|---|
+| `make place` | synthesis, floorplan, placement and `build/flow/place.png` |
+| `make final` | clock tree, routing, GDS |
+| `make views` | hand-off GDS, netlist, SDC, SPEF and Liberty in `build/views/` |
+| `make signoff` | the whole sign-off run |
+| `python3 model/run_long.py long` | the model's long adapted read |
+
+Stages rebuild when the content of their inputs changes.
