@@ -246,3 +246,13 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(DB) $(VIEWS) $(HANDOFF)
+
+# OWN SCAN AND FOUR-STATE CHECKS
+# Chains are flushed on the placed database unless SCAN_DB names another
+SCAN_DB ?= $(DB)/place.odb
+.PHONY: scan-shift four-state
+scan-shift:
+	python3 signoff/scan_shift.py $(SCAN_DB)
+
+four-state:
+	python3 signoff/four_state.py

@@ -106,18 +106,96 @@ module equalizer #(
   end
 
   // STAGE 2: SUM, ROUND AND SATURATE
-  logic signed [23:0] sum0;
-  logic signed [23:0] sum1;
+  // The products and the rounding constant are reduced by a tree of 3:2 compressors to two
+  // vectors, which a prefix adder then adds: a chain of adders does not fit one cycle.
+  localparam int OPERANDS = TAPS + 1;
+  localparam int SLOTS = 16;
+  localparam int LEVELS = 6;
+
+  function automatic logic [47:0] compress(input logic [24*SLOTS-1:0] operand);
+    logic [23:0] current [SLOTS];
+    logic [23:0] next [SLOTS];
+    logic [23:0] first;
+    logic [23:0] second;
+    logic [23:0] third;
+    logic [22:0] majority;
+    int          count;
+    int          groups;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      current[slot] = operand[24*slot +: 24];
+    end
+    count = OPERANDS;
+    for (int level = 0; level < LEVELS; level++) begin
+      groups = count / 3;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        next[slot] = 24'd0;
+      end
+      for (int group = 0; group < SLOTS / 3; group++) begin
+        if (group < groups) begin
+          first = current[3*group];
+          second = current[3*group+1];
+          third = current[3*group+2];
+          majority = (first[22:0] & second[22:0]) | (first[22:0] & third[22:0]) | (second[22:0] & third[22:0]);
+          next[2*group] = first ^ second ^ third;
+          next[2*group+1] = {majority, 1'b0};
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (rest < count - 3 * groups) begin
+          next[2*groups+rest] = current[3*groups+rest];
+        end
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        current[slot] = next[slot];
+      end
+      count = 2 * groups + (count - 3 * groups);
+    end
+    compress = {current[1], current[0]};
+  endfunction
+
+  function automatic logic [23:0] prefix_add(input logic [23:0] left, input logic [23:0] right);
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+    group_generate = left & right;
+    group_propagate = left ^ right;
+    for (int distance = 1; distance < 24; distance = distance * 2) begin
+      for (int bit_index = 23; bit_index >= distance; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index]
+                                  | (group_propagate[bit_index] & group_generate[bit_index-distance]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-distance];
+      end
+    end
+    prefix_add = (left ^ right) ^ {group_generate[22:0], 1'b0};
+  endfunction
+
+  logic [24*SLOTS-1:0] operand0;
+  logic [24*SLOTS-1:0] operand1;
+  logic [47:0]        pair0;
+  logic [47:0]        pair1;
   logic signed [15:0] rounded0;
   logic signed [15:0] rounded1;
 
   always_comb begin
-    sum0 = 24'sd128;
-    sum1 = 24'sd128;
+    operand0 = '0;
+    operand1 = '0;
     for (int tap = 0; tap < TAPS; tap++) begin
-      sum0 = sum0 + 24'(product0[tap]);
-      sum1 = sum1 + 24'(product1[tap]);
+      operand0[24*tap +: 24] = 24'(product0[tap]);
+      operand1[24*tap +: 24] = 24'(product1[tap]);
     end
+    operand0[24*TAPS +: 24] = 24'd128;
+    operand1[24*TAPS +: 24] = 24'd128;
+  end
+
+  assign pair0 = compress(operand0);
+  assign pair1 = compress(operand1);
+  always_comb begin
+    // The eight bits below the rounding point are dropped
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0] sum0;
+    logic [23:0] sum1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    sum0 = prefix_add(pair0[23:0], pair0[47:24]);
+    sum1 = prefix_add(pair1[23:0], pair1[47:24]);
     rounded0 = sum0[23:8];
     rounded1 = sum1[23:8];
   end

@@ -171,19 +171,20 @@ module sample_fifo (
   assign write_checks_off = ~wr_rst_n;
   assign read_checks_off = ~rd_rst_n;
 
+  // Implications are written as disjunctions, which Icarus can also read
   write_gray_one_bit: assert property (@(posedge wr_clk) disable iff (write_checks_off)
-    (writer_ready & $past(writer_ready)) |-> $onehot0(write_gray ^ $past(write_gray)));
+    !(writer_ready & $past(writer_ready)) || $onehot0(write_gray ^ $past(write_gray)));
   write_only_when_ready: assert property (@(posedge wr_clk) disable iff (write_checks_off)
-    write_accept |-> writer_ready);
+    !write_accept || writer_ready);
   write_starts_at_zero: assert property (@(posedge wr_clk) disable iff (write_checks_off)
-    $rose(writer_ready) |-> (write_binary == 4'd0));
+    !$rose(writer_ready) || (write_binary == 4'd0));
   read_gray_one_bit: assert property (@(posedge rd_clk) disable iff (read_checks_off)
-    (reader_active & $past(reader_active)) |-> $onehot0(read_gray ^ $past(read_gray)));
+    !(reader_active & $past(reader_active)) || $onehot0(read_gray ^ $past(read_gray)));
   read_empty_while_writer_down: assert property (@(posedge rd_clk) disable iff (read_checks_off)
-    ~writer_ready_sync |-> ~rd_valid);
+    writer_ready_sync || ~rd_valid);
   read_starts_at_zero: assert property (@(posedge rd_clk) disable iff (read_checks_off)
-    $rose(reader_active) |-> (read_binary == 4'd0));
+    !$rose(reader_active) || (read_binary == 4'd0));
   pop_only_when_valid: assert property (@(posedge rd_clk) disable iff (read_checks_off)
-    rd_pop |-> rd_valid);
+    !rd_pop || rd_valid);
 
 endmodule
