@@ -110,10 +110,12 @@ Bench runs are named by their ``+test=`` argument.
        estimated at 3.2 to 3.5 ns against 3.5 ns.
      - note
      - No fix. The traceback read path keeps 1.5 ns of slack at the slow
-       corner beyond the derate, its figures are marked as estimates, and the
-       clk_core trunk is designed.
+       corner beyond the derate, and its figures are marked as estimates.
+       The clk_core trunk is to be designed rather than left to the stock
+       tree; it is not built yet.
      - Sign-off timing of the traceback path at the slow corner, and the
-       clock tree's insertion report.
+       clock tree's insertion report; neither has been run. Placement puts
+       the path at +3.82 ns with ideal clocks, an estimate.
    * - S1
      - A phase detector that compares against the adaptive levels lets the
        phase drift, because the levels absorb a slow phase shift as edge
@@ -143,7 +145,8 @@ Bench runs are named by their ``+test=`` argument.
        synchronously. Only the FIFO write side is cleared by a foreign reset
        asynchronously, and its pointer clear waits 4 clk_adc cycles behind
        writer_ready.
-     - ``+test=resets``, and the sign-off clock-domain crossing check.
+     - ``+test=resets``. The sign-off clock-domain crossing check is to
+       follow; it has not been run.
    * - S4
      - Holding the centre tap and the difference of its neighbours does not
        hold the gain or the delay, because the outer taps can still move the

@@ -242,9 +242,10 @@ rate                      model mean  model worst  samples at the worst
 
 The reference model counts from the cycle whose NCO phase a sample uses to the
 first cycle whose phase reflects that sample's error, after lock, with 7 pairs
-arriving in every 8 cycles. The front end measured the RTL with two copies of
-the loop on one ADC stream, the second copy's step raised for one cycle, in 62
-trials per rate. The loop took 10 to 12 cycles at 4x DVD and 24x CD and 9 to
+arriving in every 8 cycles (``python3 model/run_long.py latency``). The RTL
+was also measured once in a unit bench that is not kept in the repository,
+with two copies of the loop on one ADC stream, the second copy's step raised
+for one cycle, in 62 trials per rate. The loop took 10 to 12 cycles at 4x DVD and 24x CD and 9 to
 10 at 159.84 Mb/s. The loop therefore meets 13 cycles, but with no margin in
 the rare worst case at 4x DVD and 24x CD, where a pair waits for FIFO data.
 Any further register in the loop needs a register taken out elsewhere.

@@ -16,6 +16,25 @@ proc snap_down {value origin step} {
     return [expr {$origin + int(floor(double($value - $origin) / $step)) * $step}]
 }
 
+proc align_top {y height} {
+    global dbu
+    set gcell [expr {round(6.9 * $dbu)}]
+    set target [expr {round(0.8 * $dbu)}]
+    set track [expr {round(0.68 * $dbu)}]
+    set best $y
+    set best_error $gcell
+    for {set step 0} {$step <= 10} {incr step} {
+        set moved [expr {$y + $step * $track}]
+        set offset [expr {($moved + $height - $target) % $gcell}]
+        set error [expr {min($offset, $gcell - $offset)}]
+        if {$error < $best_error} {
+            set best $moved
+            set best_error $error
+        }
+    }
+    return $best
+}
+
 # SLOTS
 # Instance, master, row, and x in the 2690 um plan (scaled to the core) or
 # the SRAM that it follows one channel to the east. The north row is
@@ -64,6 +83,10 @@ foreach {key master_name row anchor} $slots {
     } else {
         set orient R0
         set y [snap_up [expr {[$core yMin] + $edge}] [$core yMin] $row_height]
+        # Global routing overflowed at the read-data pins along the top edge when that edge
+        # lay 1.7 um above a 6.9 um routing-cell boundary. The macro moves up in track steps
+        # until the edge is about 0.8 um above one, where the pin cells keep their capacity.
+        set y [align_top $y [$master getHeight]]
     }
     $inst setPlacementStatus PLACED
     $inst setOrient $orient
