@@ -8,7 +8,7 @@ target, decides the bits with an eight-state Viterbi detector whose reference
 levels adapt to the disc, and sends 16-bit words of channel bits to the
 demodulator on the east edge. Configuration arrives over the chip's register
 ring. The block is one flat level in sky130hd with six SRAM macros and, at
-its first synthesis, 64,934 logic cells, clocked at 80 MHz.
+71,739 logic cells, clocked at 80 MHz.
 
 The detector retires two channel bits per core cycle, so its ceiling is
 160 Mb/s. The fastest format we must read is 4x DVD at 104.6 Mb/s (24x CD is
@@ -61,7 +61,9 @@ slow corner, bring the block to about 65,000 logic cells even at the smallest
 count. With 11 taps synthesis gave 70,122 logic cells (cells less buffers and
 ties) and 3,669 registers, with 9 taps 64,934 and 3,517. The top therefore
 sets ``TAPS`` = 9. Nothing was padded or cut to move the count, and the
-throughput does not depend on it.
+throughput does not depend on it. The equalizer's sum stage later became a
+carry-save tree with a prefix adder to meet the period, which brought the
+block to 71,739 logic cells at 9 taps.
 
 Every cell that synthesis must not invent sits behind a wrapper:
 ``sram_1024x8``, ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``),
@@ -630,8 +632,11 @@ placed total                            1.734            1.623
 core at 48%                             3.61             3.382
 ======================================  ===============  ==================
 
-The first synthesis has 66,469 cells (64,934 logic cells and the rest buffers
-and ties) and the core needs 25,845 tap cells. The die is
+The figures in this section come from the placement of the RTL at 9 taps
+before the equalizer's carry-save tree (64,934 logic cells). The outline is
+recomputed from each synthesis until RTL freeze, and the README gives the
+latest. That synthesis has 66,469 cells (64,934 logic cells and the rest
+buffers and ties) and the core needs 25,845 tap cells. The die is
 exactly 2:1. The core keeps about 10 um from the west and east edges and 4
 rows (10.88 um) from the north and south edges, and its height is a whole
 number of rows, so

@@ -15,12 +15,17 @@ M2     model loop latency           da2980d  model            --         --     
 P0     placement, earlier RTL       (work)   detailed place   -1.417     -4.269      --          --        --     75,317 cells
 P1     placement                    30696f8  detailed place   +0.190     0.000       +0.535      --        --     48.36% utilization
 B1     bench and mutants            519a3f9  function         --         --          --          --        --     18 of 30 mutants
+P2     placement                    fbb7fda  detailed place   -1.418     -12.605     +0.431      --        --     --
+P3     placement, carry-save sum    2cf9e0f  detailed place   +1.242     0.000       +0.420      --        --     48.24% utilization
+S3     synthesis, carry-save sum    2cf9e0f  synthesis        --         --          --          --        --     71,739 logic cells
+R0     route trial, stock tree      fbb7fda  global route     --         --          --          29        --     --
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
-P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns. P0 ran on an
-uncommitted RTL snapshot of the same session, before the frequency
-detector's added registers. No run has reached the clock tree or routing yet,
-so overflow and DRC have no figure.
+P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
+and +0.111, P3's +4.753 and +0.142. P0 ran on an uncommitted RTL snapshot of
+the same session. R0 took P2's database through the stock clock tree into
+global routing, which stopped with 29 overflows (``r0_route_trial.rst``); no
+run has reached detailed routing, so DRC has no figure.
 
 M2 is ``python3 model/run_long.py latency``: the delay from an NCO change to
 the loop filter through the main tap, with 12.5% FIFO-empty cycles, averages
@@ -29,4 +34,5 @@ of 57,264 at 24x CD; 10.25 and 11 at 159.84 Mb/s). It is a model figure: the
 RTL's loop latency has no committed measurement yet.
 
 Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
-``b1_bench_mutants.rst``. The placed layout is ``placement.png``.
+``b1_bench_mutants.rst``, ``p3_equalizer_sum.rst`` (P2, P3, S3),
+``r0_route_trial.rst``. The placed layout is ``placement.png`` (P3).

@@ -11,8 +11,9 @@ six SRAM macros, configured over the chip's register ring.
 
 ![Placed layout](runs/placement.png)
 
-The block is **not signed off**. The flow has reached detailed placement; the
-clock tree, routing and GDS have not been run yet. The specification is in
+The block is **not signed off**. The flow has reached detailed placement; a
+trial with the stock clock tree stopped in global routing with 29 overflows,
+and routing, GDS and sign-off have not been run yet. The specification is in
 `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review
 findings in `doc/design_review.rst`.
 
@@ -23,15 +24,15 @@ RTL it was measured on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.190 ns WNS, 0 TNS after placement, ideal clocks | P1, 30696f8 |
-| hold at ff | slack >= 0 | +0.166 ns after placement | P1, 30696f8 |
+| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +1.242 ns WNS, 0 TNS after placement, ideal clocks | P3, 2cf9e0f |
+| hold at ff | slack >= 0 | +0.142 ns after placement | P3, 2cf9e0f |
 | throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s | B1, 519a3f9 |
 | timing loop | <= 13 core cycles | 10.9 mean, 13 worst at 4x DVD (model estimate) | M2, da2980d |
 | final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | RTL, 519a3f9 |
-| starting utilization | 48% | 48.36% | P1, 30696f8 |
-| outline | 2:1 | die 2632.96 x 1316.48 um | P1, 30696f8 |
-| macro area | >= 1,194,000 um2 | 1,194,518 um2 | P1, 30696f8 |
-| planned size | about 39,000 cells | 64,934 logic cells at TAPS = 9 | S2, 30696f8 |
+| starting utilization | 48% | 48.24% | P3, 2cf9e0f |
+| outline | 2:1 | die 2649.28 x 1324.64 um | P3, 2cf9e0f |
+| macro area | >= 1,194,000 um2 | 1,194,518 um2 | P3, 2cf9e0f |
+| planned size | about 39,000 cells | 71,739 logic cells at TAPS = 9 | S3, 2cf9e0f |
 | bench mutants | 26 of 30, 14 of 20 control | 18 of 30, 17 of 20 | B1, 519a3f9 |
 | clk_core insertion and skew | < 3.5 ns, < 0.6 ns | not run | |
 | clk_adc insertion | 1.0 to 2.0 ns | not run | |
@@ -45,7 +46,8 @@ RTL it was measured on.
 - Clock trees, routing, GDS, the whole sign-off run and the hand-off views.
 - Mutants: 18 of 30 caught, listed in `signoff/pending` with the survivors'
   causes in `runs/b1_bench_mutants.rst`.
-- Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`).
+- Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`),
+  and the equalizer's carry-save sum added 6,805 (`runs/p3_equalizer_sum.rst`).
   The locked `cells = 78000` calls itself twice the plan, so the size check
   passes where 1.5 times 39,000 would not; listed as `cells_plan`.
 - The loop budget has no margin in its rare worst case (13 cycles when a pair
