@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(BUILD)/floorplan_size.mk flow/pins.tcl flow/scan_replace.tc
 	flow/grid_check.tcl
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
 PLACE_INPUTS = flow/padding.tcl flow/place_report.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_post.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_trunk.tcl flow/cts_finish.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_setup.tcl
 
 .PHONY: all synth floorplan global_place place cts route final views signoff \
@@ -256,3 +256,10 @@ scan-shift:
 
 four-state:
 	python3 signoff/four_state.py
+
+# CLOCK TARGETS
+# Insertion, skew and lane capture skew on the built tree; CLOCK_DB names a later database
+CLOCK_DB ?= $(DB)/cts.odb
+.PHONY: clock-report
+clock-report:
+	python3 signoff/clock_report.py $(CLOCK_DB)
