@@ -19,7 +19,7 @@ proc snap_down {value origin step} {
 proc align_top {y height} {
     global dbu
     set gcell [expr {round(6.9 * $dbu)}]
-    set target [expr {round(0.8 * $dbu)}]
+    set target [expr {round(0.25 * $dbu)}]
     set track [expr {round(0.68 * $dbu)}]
     set best $y
     set best_error $gcell
@@ -84,8 +84,8 @@ foreach {key master_name row anchor} $slots {
         set orient R0
         set y [snap_up [expr {[$core yMin] + $edge}] [$core yMin] $row_height]
         # Global routing overflowed at the read-data pins along the top edge when that edge
-        # lay 1.7 um above a 6.9 um routing-cell boundary. The macro moves up in track steps
-        # until the edge is about 0.8 um above one, where the pin cells keep their capacity.
+        # lay 1.74 or 0.96 um above a 6.9 um routing-cell boundary, and routed with none at
+        # 0 and 0.3 um. The macro moves up in track steps to bring the edge near 0.25 um.
         set y [align_top $y [$master getHeight]]
     }
     $inst setPlacementStatus PLACED

@@ -19,13 +19,21 @@ P2     placement                    fbb7fda  detailed place   -1.418     -12.605
 P3     placement, carry-save sum    2cf9e0f  detailed place   +1.242     0.000       +0.420      --        --     48.24% utilization
 S3     synthesis, carry-save sum    2cf9e0f  synthesis        --         --          --          --        --     71,739 logic cells
 R0     route trial, stock tree      fbb7fda  global route     --         --          --          29        --     --
+R1     route trial, aligned row     2f38b38  global route     --         --          --          9         --     --
+C1     designed clock trees         8278e14  clock tree       +0.028     0.000       --          --        --     --
+R2     route trial, designed tree   8278e14  global route     --         --          --          21        --     --
+R3     global route, u_dly_out moved 8278e14 global route     --         --          --          0         --     --
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
 and +0.111, P3's +4.753 and +0.142. P0 ran on an uncommitted RTL snapshot of
 the same session. R0 took P2's database through the stock clock tree into
-global routing, which stopped with 29 overflows (``r0_route_trial.rst``); no
-run has reached detailed routing, so DRC has no figure.
+global routing, which stopped with 29 overflows (``r0_route_trial.rst``); R1
+repeated it with the south row aligned and stopped with 9, R2 with the
+designed clock tree with 21, and R3, on R2's database with u_dly_out alone
+moved, routed globally with none. No run has reached
+detailed routing, so DRC has no figure. C1's WNS is after the repair that
+follows the tree, with placement estimates (``c1_clock_trees.rst``).
 
 M2 is ``python3 model/run_long.py latency``: the delay from an NCO change to
 the loop filter through the main tap, with 12.5% FIFO-empty cycles, averages
@@ -35,4 +43,4 @@ RTL's loop latency has no committed measurement yet.
 
 Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``b1_bench_mutants.rst``, ``p3_equalizer_sum.rst`` (P2, P3, S3),
-``r0_route_trial.rst``. The placed layout is ``placement.png`` (P3).
+``r0_route_trial.rst`` (R0, R1), ``c1_clock_trees.rst``. The placed layout is ``placement.png`` (P3).

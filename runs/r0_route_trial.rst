@@ -21,6 +21,38 @@ overflow at u_dly_out's read-data pins (``read_data[7]``, ``[8]``, ``[20]``,
 top edge at 470.94 um, which lies 1.74 um above a 6.9 um routing-cell
 boundary. The south row now moves up in track steps until that edge is about
 0.8 um above a boundary (``flow/macros.tcl``), the offset at which SRAM
-edges of this kit have routed before. The next route run will show whether it
-suffices. This trial also used the stock clock tree, which the clock targets
-do not accept.
+edges of this kit have routed before. This trial also used the stock clock tree, which the clock targets do not
+accept.
+
+R1 repeated the trial on commit 2f38b38, with the south row aligned
+(u_dly_out's top edge at 477.06 um, 0.96 um above a boundary, the nearest
+that ten track steps reach). Overflow fell from 29 to 9, and the worst left
+is again at u_dly_out's read-data pins, now in the routing cell row that holds
+the edge:
+
+::
+
+    met2            381203        106301           27.89%             0 /  1 /  2
+    met3            405480         71571           17.65%             1 /  0 /  7
+    srcs: net:u_dly_out/read_data\[25\]   comment: capacity:0 usage:1 overflow:1
+          bbox = (938.4000, 476.1000) - (945.3000, 483.0000)
+
+The survivor macros, whose eight read pins are 25 um apart, show no overflow
+at either offset; the 32x256 macro has 32 read-data pins about 6 um apart on
+the same edge. R2, the same floorplan with the designed clock tree of C1,
+stopped with 21 overflows, all but a few at the same pins.
+
+R3 took R2's clock-tree database and moved only u_dly_out down, by 0.96 um
+(top edge on the boundary at 476.10 um) and by 0.66 um (0.30 um above it),
+then ran the flow's pin access and global routing with the same layer
+adjustments in a session of its own:
+
+::
+
+    edge 476.10 um:  Total  1429863  308910  21.60%  0 / 0 / 0
+    edge 476.40 um:  Total  1429861  309127  21.62%  0 / 0 / 0
+
+Both routed with no overflow, so the pin row must not cut a routing cell
+deep: the cells that hold 0.96 or 1.74 um of the macro's top edge keep no
+met4 capacity for its pins. ``flow/macros.tcl`` now aims the south row's top
+edges at 0.25 um above a boundary. Detailed routing has not been started.

@@ -11,9 +11,12 @@ six SRAM macros, configured over the chip's register ring.
 
 ![Placed layout](runs/placement.png)
 
-The block is **not signed off**. The flow has reached detailed placement; a
-trial with the stock clock tree stopped in global routing with 29 overflows,
-and routing, GDS and sign-off have not been run yet. The specification is in
+The block is **not signed off**. The flow has reached the clock tree, with
+designed trunks that meet the clock targets on placement estimates. Global
+routing overflowed at one delay line's read pins until that macro's top edge
+was aligned to the routing grid; with it aligned, a separate global route had
+no overflow (`runs/r0_route_trial.rst`). Detailed routing, GDS and sign-off
+have not been run yet. The specification is in
 `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review
 findings in `doc/design_review.rst`.
 
@@ -34,16 +37,17 @@ RTL it was measured on.
 | macro area | >= 1,194,000 um2 | 1,194,518 um2 | P3, 2cf9e0f |
 | planned size | about 39,000 cells | 71,739 logic cells at TAPS = 9 | S3, 2cf9e0f |
 | bench mutants | 26 of 30, 14 of 20 control | 18 of 30, 17 of 20 | B1, 519a3f9 |
-| clk_core insertion and skew | < 3.5 ns, < 0.6 ns | not run | |
-| clk_adc insertion | 1.0 to 2.0 ns | not run | |
-| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | not run | |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns | 3.466 ns, 0.457 ns after the tree, placement estimate | C1, 8278e14 |
+| clk_adc insertion | 1.0 to 2.0 ns | 1.374 to 1.531 ns, estimate | C1, 8278e14 |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 74 / 96 ps, 98 ps at ss; 30 / 43, 43 ps at ff, estimate | C1, 8278e14 |
 | static IR drop | < 3% per rail | not run (4.2 to 6.1 mV estimated in the specification) | |
 | signal layers | met1 to met4 | set in the flow, not routed | |
 | coverage | 90% lines and branches | not run (from RTL freeze) | |
 
 ## Open
 
-- Clock trees, routing, GDS, the whole sign-off run and the hand-off views.
+- Global routing through the flow with the aligned rows, then detailed
+  routing, GDS, the whole sign-off run and the hand-off views.
 - Mutants: 18 of 30 caught, listed in `signoff/pending` with the survivors'
   causes in `runs/b1_bench_mutants.rst`.
 - Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`),
@@ -72,6 +76,8 @@ mutations, and `signoff run --early` on the placed database.
 | command | result |
 |---|---|
 | `make place` | synthesis, floorplan, placement and `build/flow/place.png` |
+| `make cts`, `make clock-report` | the clock trees, and their figures against the targets |
+| `make scan-shift`, `make four-state` | a shift through every chain; no unknown control output after reset |
 | `make final` | clock tree, routing, GDS |
 | `make views` | hand-off GDS, netlist, SDC, SPEF and Liberty in `build/views/` |
 | `make signoff` | the whole sign-off run |
