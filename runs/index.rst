@@ -22,7 +22,7 @@ R0     route trial, stock tree      fbb7fda  global route     --         --     
 R1     route trial, aligned row     2f38b38  global route     --         --          --          9         --     --
 C1     designed clock trees         8278e14  clock tree       +0.028     0.000       --          --        --     --
 R2     route trial, designed tree   8278e14  global route     --         --          --          21        --     --
-R3     global route, u_dly_out moved 8278e14 global route     --         --          --          0         --     --
+R3     global route, macro moved    8278e14  global route     --         --          --          0         --     --
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -43,4 +43,5 @@ RTL's loop latency has no committed measurement yet.
 
 Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``b1_bench_mutants.rst``, ``p3_equalizer_sum.rst`` (P2, P3, S3),
-``r0_route_trial.rst`` (R0, R1), ``c1_clock_trees.rst``. The placed layout is ``placement.png`` (P3).
+``r0_route_trial.rst`` (R0 to R3), ``c1_clock_trees.rst``. The placed layout is
+``placement.png`` (P3).

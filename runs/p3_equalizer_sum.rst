@@ -21,17 +21,17 @@ had no margin either way. The fix keeps the stage count, which the timing
 loop cannot spare, and reduces the ten operands with a tree of 3:2
 compressors to two vectors that a prefix adder then adds.
 
-======================  ==============  ==============
-figure                  P2 (fbb7fda)    P3 (2cf9e0f)
-======================  ==============  ==============
-setup WNS, ss           -1.418 ns       +1.242 ns
-setup TNS, ss           -12.605 ns      0.000 ns
-hold WNS, ss / ff       +0.431 / +0.111  +0.420 / +0.142
-setup WNS, ff           +4.851 ns       +4.753 ns
-logic cells             64,934 (S2)     71,739 (S3)
-utilization             --              48.24%
-die                     --              2649.28 x 1324.64 um
-======================  ==============  ==============
+======================  ================  ================
+figure                  P2 (fbb7fda)      P3 (2cf9e0f)
+======================  ================  ================
+setup WNS, ss           -1.418 ns         +1.242 ns
+setup TNS, ss           -12.605 ns        0.000 ns
+hold WNS, ss / ff       +0.431 / +0.111   +0.420 / +0.142
+setup WNS, ff           +4.851 ns         +4.753 ns
+logic cells             64,934 (S2)       71,739 (S3)
+utilization             --                48.24%
+die                     --                2649.28 x 1324.64 um
+======================  ================  ================
 
 The tree costs 6,805 logic cells (``signoff run --only size`` on each
 synthesis). The bench passes 12 of 12 on the new RTL, and
