@@ -40,3 +40,22 @@ the moved clock gates were the worst before repair, at -1.173 ns), and three
 hold buffers were added. The figures rest on placement estimates and the
 SRAMs' typical-only Liberty, so they are estimates until the routed design is
 extracted. clk_core insertion has only 34 ps of margin.
+
+R4 rebuilt the trees through the flow on commit 629614f, with the south row
+moved for global routing. ``make clock-report`` on its ``cts.odb``:
+
+===================================  ============  ============
+figure                               limit         R4
+===================================  ============  ============
+clk_core insertion, ss               < 3.5 ns      3.224 ns
+clk_core skew, ss                    < 0.6 ns      0.501 ns
+clk_adc insertion, capture flops     1.0-2.0 ns    1.357-1.517
+adc_even / adc_odd skew, ss          < 400 ps      37 / 172 ps
+lane to lane, ss                     < 800 ps      189 ps
+adc_even / adc_odd skew, ff          < 400 ps      14 / 81 ps
+lane to lane, ff                     < 800 ps      88 ps
+===================================  ============  ============
+
+The repair after the tree ended at -0.054 ns of setup on the enable of
+u_dly_out's write clock gate, one of the gates that moved to its tap. These
+are placement estimates as above.

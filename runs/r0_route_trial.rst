@@ -56,3 +56,19 @@ Both routed with no overflow, so the pin row must not cut a routing cell
 deep: the cells that hold 0.96 or 1.74 um of the macro's top edge keep no
 met4 capacity for its pins. ``flow/macros.tcl`` now aims the south row's top
 edges at 0.25 um above a boundary. Detailed routing has not been started.
+
+R4 ran the flow from the floorplan on commit 629614f with the new alignment
+(u_dly_out's top edge at 476.38 um, the survivors' at 524.66 um) and the
+designed clock trees. Global routing ended with no overflow:
+
+::
+
+    met1   385019   106243   27.59%   0 / 0 / 0
+    met2   382933   102121   26.67%   0 / 0 / 0
+    met3   405462    69836   17.22%   0 / 0 / 0
+    met4   258291    31574   12.22%   0 / 0 / 0
+    [INFO GRT-0018] Total wirelength: 3041492 um
+
+The antenna repair that follows found 476 violations and left 384, with the
+warning that it cannot repair nets that already have diodes (GRT-0243); that
+is the next item for this stage.

@@ -14,9 +14,9 @@ six SRAM macros, configured over the chip's register ring.
 The block is **not signed off**. The flow has reached the clock tree, with
 designed trunks that meet the clock targets on placement estimates. Global
 routing overflowed at one delay line's read pins until that macro's top edge
-was aligned to the routing grid; with it aligned, a separate global route had
-no overflow (`runs/r0_route_trial.rst`). Detailed routing, GDS and sign-off
-have not been run yet. The specification is in
+was aligned to the routing grid; with it aligned, the flow's global route has
+no overflow (run R4, `runs/r0_route_trial.rst`), but antenna repair leaves 384
+violations. Detailed routing, GDS and sign-off have not been run yet. The specification is in
 `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review
 findings in `doc/design_review.rst`.
 
@@ -37,17 +37,18 @@ RTL it was measured on.
 | macro area | >= 1,194,000 um2 | 1,194,518 um2 | P3, 2cf9e0f |
 | planned size | about 39,000 cells | 71,739 logic cells at TAPS = 9 | S3, 2cf9e0f |
 | bench mutants | 26 of 30, 14 of 20 control | 18 of 30, 17 of 20 | B1, 519a3f9 |
-| clk_core insertion and skew | < 3.5 ns, < 0.6 ns | 3.466 ns, 0.457 ns after the tree, placement estimate | C1, 8278e14 |
-| clk_adc insertion | 1.0 to 2.0 ns | 1.374 to 1.531 ns, estimate | C1, 8278e14 |
-| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 74 / 96 ps, 98 ps at ss; 30 / 43, 43 ps at ff, estimate | C1, 8278e14 |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns | 3.224 ns, 0.501 ns after the tree, placement estimate | R4, 629614f |
+| clk_adc insertion | 1.0 to 2.0 ns | 1.357 to 1.517 ns, estimate | R4, 629614f |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 37 / 172 ps, 189 ps at ss; 14 / 81, 88 ps at ff, estimate | R4, 629614f |
 | static IR drop | < 3% per rail | not run (4.2 to 6.1 mV estimated in the specification) | |
-| signal layers | met1 to met4 | set in the flow, not routed | |
+| signal layers | met1 to met4 | global route on met1 to met4, no overflow | R4, 629614f |
 | coverage | 90% lines and branches | not run (from RTL freeze) | |
 
 ## Open
 
-- Global routing through the flow with the aligned rows, then detailed
-  routing, GDS, the whole sign-off run and the hand-off views.
+- Antenna violations after global routing (384), then detailed routing, GDS,
+  the whole sign-off run and the hand-off views.
+- Setup after the clock tree: -0.054 ns on a moved clock gate's enable (R4).
 - Mutants: 18 of 30 caught, listed in `signoff/pending` with the survivors'
   causes in `runs/b1_bench_mutants.rst`.
 - Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`),
