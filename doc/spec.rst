@@ -7,7 +7,7 @@ channel timing with an interpolator, equalizes to a five-tap partial-response
 target, decides the bits with an eight-state Viterbi detector whose reference
 levels adapt to the disc, and sends 16-bit words of channel bits to the
 demodulator on the east edge. Configuration arrives over the chip's register
-ring. The block is one flat level in sky130hd with six SRAM macros and, at
+ring. The block is one flat level in sky130hd with six SRAM macros and
 71,739 logic cells, clocked at 80 MHz.
 
 The detector retires two channel bits per core cycle, so its ceiling is
