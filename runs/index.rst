@@ -23,7 +23,7 @@ R1     route trial, aligned row     2f38b38  global route     --         --     
 C1     designed clock trees         8278e14  clock tree       +0.028     0.000       --          --        --     --
 R2     route trial, designed tree   8278e14  global route     --         --          --          21        --     --
 R3     global route, macro moved    8278e14  global route     --         --          --          0         --     --
-R4     flow, aligned rows           629614f  global route     -0.054     -0.1        --          0         --     --
+R4     flow, aligned rows           629614f  global route     +0.009     0.000       +0.061      0         --     --
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -34,8 +34,8 @@ repeated it with the south row aligned and stopped with 9, R2 with the
 designed clock tree with 21, and R3, on R2's database with u_dly_out alone
 moved, routed globally with none. R4 ran the flow itself on commit 629614f,
 with the south row aimed 0.25 um above a boundary and the designed trees, and
-its global route had no overflow; its WNS is the setup after the repair that
-follows the tree. Its detailed routing had not finished at this record, so
+its global route had no overflow; its WNS and hold are after the repair at
+global route, with both corners loaded and global-route parasitics. Its detailed routing had not finished at this record, so
 DRC has no figure. C1's WNS is after the repair that
 follows the tree, with placement estimates (``c1_clock_trees.rst``).
 

@@ -69,6 +69,8 @@ designed clock trees. Global routing ended with no overflow:
     met4   258291    31574   12.22%   0 / 0 / 0
     [INFO GRT-0018] Total wirelength: 3041492 um
 
-The antenna repair that follows found 476 violations and left 384, with the
-warning that it cannot repair nets that already have diodes (GRT-0243); that
-is the next item for this stage.
+The repair at global route ended with setup WNS +0.009 ns and hold +0.061 ns
+(both corners in one session, global-route parasitics). Antenna repair went
+from 476 violations to 8 in five rounds, inserting 2,441 diodes, and warned
+that it cannot repair nets that already have diodes (GRT-0243); the 8 left are
+the next item for this stage.

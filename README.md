@@ -15,8 +15,8 @@ The block is **not signed off**. The flow has reached the clock tree, with
 designed trunks that meet the clock targets on placement estimates. Global
 routing overflowed at one delay line's read pins until that macro's top edge
 was aligned to the routing grid; with it aligned, the flow's global route has
-no overflow (run R4, `runs/r0_route_trial.rst`), but antenna repair leaves 384
-violations. Detailed routing, GDS and sign-off have not been run yet. The specification is in
+no overflow (run R4, `runs/r0_route_trial.rst`), with 8 antenna violations
+left after repair. Detailed routing, GDS and sign-off have not been run yet. The specification is in
 `doc/spec.rst`, the ports and registers in `doc/interface.rst`, and the review
 findings in `doc/design_review.rst`.
 
@@ -46,9 +46,8 @@ RTL it was measured on.
 
 ## Open
 
-- Antenna violations after global routing (384), then detailed routing, GDS,
+- 8 antenna violations after global routing, then detailed routing, GDS,
   the whole sign-off run and the hand-off views.
-- Setup after the clock tree: -0.054 ns on a moved clock gate's enable (R4).
 - Mutants: 18 of 30 caught, listed in `signoff/pending` with the survivors'
   causes in `runs/b1_bench_mutants.rst`.
 - Size: no tap count reaches the planned 39,000 cells (`runs/s1_taps.rst`),
