@@ -13,6 +13,8 @@ DB          := $(BUILD)/db
 VIEWS       := $(BUILD)/views
 HANDOFF     := $(PROJECT_DIR)/build/views
 NUM_CORES   ?= 8
+# Detailed routing alone scales with threads
+ROUTE_CORES ?= 12
 
 VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
@@ -40,7 +42,7 @@ FLOORPLAN_INPUTS = $(BUILD)/floorplan_size.mk flow/pins.tcl flow/scan_replace.tc
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
 PLACE_INPUTS = flow/padding.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_trunk.tcl flow/cts_finish.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/route.mk flow/route_setup.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_setup.tcl flow/route_antenna.tcl
 
 .PHONY: all synth floorplan global_place place cts route final views signoff \
 	ci ci-flow check-floorplan check-floorplan-mutants picture clean FORCE
@@ -165,7 +167,7 @@ $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	rm -f $(RESULTS)/5_*
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 	cp $(RESULTS)/5_route.odb $(DB)/route.odb
 	touch $@
 
@@ -223,8 +225,27 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 		fi; \
 	done
 
+# SIGN-OFF
+# The command judges the level and the project's own scripts cover the
+# targets that it does not measure. Every step runs, and the last line counts.
+SIGNOFF_OUT = build/signoff/pollux_prml
+SIGNOFF_STEPS = \
+	"signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)" \
+	"python3 signoff/scan_shift.py $(DB)/final.odb --work build/ownchecks/scan_shift_final" \
+	"python3 signoff/four_state.py" \
+	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/slow.spef \
+		--spef-ff $(SIGNOFF_OUT)/parasitics/fast.spef --view $(HANDOFF)/pollux_prml_capture.rpt \
+		--log-dir build/ownchecks/clock_report" \
+	"python3 scripts/check_floorplan.py $(DB)/place.odb"
+
 signoff: views
-	signoff run signoff/pollux_prml.toml
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them

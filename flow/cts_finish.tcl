@@ -43,7 +43,7 @@ foreach pin $::trunk::sram_pins {
         }
     }
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block clk_core_sram_$sram_index]
+    set net [odb::dbNet_create $block clk_core_sram_${sram_index}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net
@@ -129,7 +129,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 $cell setPlacementStatus PLACED
                 $input disconnect
                 [$cell findITerm A] connect $net
-                set new_net [odb::dbNet_create $block clk_core_balance_$inserted]
+                set new_net [odb::dbNet_create $block clk_core_balance_${inserted}_net]
                 $new_net setSigType CLOCK
                 [$cell findITerm X] connect $new_net
                 $input connect $new_net

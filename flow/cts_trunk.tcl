@@ -39,8 +39,9 @@ proc trunk::add_buffer {master name x y} {
     return $inst
 }
 
+# A net never takes its driver's name, which Yosys refuses in a written netlist
 proc trunk::add_net {name} {
-    set net [odb::dbNet_create $trunk::block $name]
+    set net [odb::dbNet_create $trunk::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -210,7 +211,7 @@ foreach region $regions {
         foreach iterm [dict get $members $region] {
             $iterm connect $tap_net
         }
-        lappend tap_nets clk_core_tap_$region
+        lappend tap_nets [$tap_net getName]
     }
     set gate_count 0
     if {[dict exists $gate_members $region]} {

@@ -56,6 +56,7 @@ def main():
                         help="tighten one limit (names: " + ", ".join(LIMITS) + ")")
     parser.add_argument("--log-dir", help="where the openroad logs go (default: a temporary folder)")
     parser.add_argument("--sinks", action="store_true", help="print each capture flop's figures")
+    parser.add_argument("--view", help="write the capture skew view for chip integration to this file")
     arguments = parser.parse_args()
 
     limits = dict(LIMITS)
@@ -149,6 +150,19 @@ def main():
               f"clk_adc registers up to {figures['clk_adc_insertion_ns']:.3f} ns (spread "
               f"{figures['clk_adc_skew_ns']:.3f}), clk_ring up to {figures['clk_ring_insertion_ns']:.3f} ns "
               f"(spread {figures['clk_ring_skew_ns']:.3f})")
+    # CAPTURE VIEW
+    if arguments.view:
+        with open(arguments.view, "w") as view:
+            view.write(f"# pollux_prml ADC capture at the pins, from {arguments.database}\n")
+            view.write("# corner lane[bit] data min max clock min max setup hold (ns, pin to D and pin to CK)\n")
+            for corner in ("ss", "ff"):
+                figures, _, _, sinks, _ = results[corner]
+                for line in sinks:
+                    view.write(f"{corner} {line}\n")
+                for lane in ("adc_even", "adc_odd"):
+                    view.write(f"{corner} {lane} skew {figures[f'{lane}_skew_ns']:.4f}\n")
+                view.write(f"{corner} lane_to_lane skew {figures['lane_to_lane_skew_ns']:.4f}\n")
+        print(f"INFO capture view in {arguments.view}")
     print(f"INFO logs in {log_dir}")
     print(f"CLOCKS {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
     return 1 if failures else 0
