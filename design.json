@@ -26,7 +26,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=dvd4x", "+test=cd24x", "+test=resets", "+test=syncfault", "+test=taps", "+test=loopstep"]
+    "plusargs": ["+test=workload", "+test=dvd4x", "+test=cd24x", "+test=resets", "+test=syncfault", "+test=taps", "+test=loopstep",
+                 "+test=detector", "+test=ring", "+test=testmode", "+test=lmsshift"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pollux_model.py",

@@ -140,6 +140,12 @@ from = ["rst_ring_n"]
 to = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
 reason = "Ring domain reset, asserted at once and released after two clk_ring edges by reset_sync."
 
+# COVERAGE
+[[coverage.exclude]]
+module = "cfg_regs"
+text = ["default: read_value = '0;"]
+reason = "ring_node answers every unmapped address itself with status 84 and raises no request, so a command that reaches cfg_regs outside 0x10-0x1F and 0x20-0x2F is always one of 0x00 to 0x06, each of which has its own case item"
+
 # POWER
 [power]
 mode = "func"
