@@ -199,20 +199,20 @@ module lms_update #(
   logic signed [14:0] total [2];
   logic               adapt;
   logic               scaled_valid;
-  logic signed [14:0] round_up;
-  logic signed [14:0] round_down;
+  logic signed [15:0] round_up;           // 2^14 at LMS_SHIFT 15
+  logic signed [15:0] round_down;
   logic               residue_clk;
 
   assign adapt = lms_en & locked;
   assign gradient[0] = gradient_outer;
   assign gradient[1] = gradient_inner;
-  assign round_up = (lms_shift == 4'd0) ? 15'sd0 : (15'sd1 <<< (lms_shift - 4'd1));
-  assign round_down = (lms_shift == 4'd0) ? 15'sd0 : (round_up - 15'sd1);
+  assign round_up = (lms_shift == 4'd0) ? 16'sd0 : (16'sd1 <<< (lms_shift - 4'd1));
+  assign round_down = (lms_shift == 4'd0) ? 16'sd0 : (round_up - 16'sd1);
 
   always_comb begin
     for (int atom = 0; atom < 2; atom++) begin
-      logic signed [14:0] biased;
-      biased = 15'(gradient[atom]) + (gradient[atom][13] ? round_down : round_up);
+      logic signed [15:0] biased;
+      biased = 16'(gradient[atom]) + (gradient[atom][13] ? round_down : round_up);
       rounded[atom] = 14'(biased >>> lms_shift);
       total[atom] = $signed({7'b0000000, residue[atom]}) + 15'(rounded[atom]);
     end
