@@ -184,7 +184,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.gds $(DB)/final.gds
 	touch $@
 
-final: $(STAMPS)/final.done
+$(BUILD)/route.png: $(STAMPS)/final.done flow/picture_routed.py
+	klayout -b -r flow/picture_routed.py -rd gds=$(DB)/final.gds -rd png=$@ > $(BUILD)/picture_routed.log 2>&1
+	test -s $@
+
+final: $(STAMPS)/final.done $(BUILD)/route.png
 
 # HAND-OFF VIEWS
 $(STAMPS)/views.done: $(STAMPS)/final.done flow/views.tcl
@@ -229,8 +233,10 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 # The command judges the level and the project's own scripts cover the
 # targets that it does not measure. Every step runs, and the last line counts.
 SIGNOFF_OUT = build/signoff/pollux_prml
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = \
-	"signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)" \
+	"signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	"python3 signoff/scan_shift.py $(DB)/final.odb --work build/ownchecks/scan_shift_final" \
 	"python3 signoff/four_state.py" \
 	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/slow.spef \

@@ -45,7 +45,21 @@ dict for {chain flops} $chains {
     if {![llength $flops]} {
         utl::error FLW 911 "scan_stitch.tcl: chain $chain has no flops"
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # scan_in is unread in the RTL, so the chain gets its input buffer here
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer_name "scan_in_buffer_$chain"
+    set buffer [$block findInst $buffer_name]
+    if {$buffer eq "NULL"} {
+        set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        [$buffer findITerm A] connect [$port getNet]
+        [$buffer findITerm X] connect $previous
+    }
+    set previous [[$buffer findITerm X] getNet]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2000}]
+    $buffer setPlacementStatus PLACED
+
     foreach flop $flops {
         set inst [lindex $flop 0]
         set input [$inst findITerm SCD]
