@@ -239,8 +239,8 @@ SIGNOFF_STEPS = \
 	"signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	"python3 signoff/scan_shift.py $(DB)/final.odb --work build/ownchecks/scan_shift_final" \
 	"python3 signoff/four_state.py" \
-	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/slow.spef \
-		--spef-ff $(SIGNOFF_OUT)/parasitics/fast.spef --view $(HANDOFF)/pollux_prml_capture.rpt \
+	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		--spef-ff $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(HANDOFF)/pollux_prml_capture.rpt \
 		--log-dir build/ownchecks/clock_report" \
 	"python3 scripts/check_floorplan.py $(DB)/place.odb"
 
@@ -254,19 +254,37 @@ signoff: views
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS = \
+# The function checks run beside the flow, each group in order. Every step
+# runs even when an earlier one failed, and the last line counts them.
+CI_LOG = build/ci
+CI_FUNCTION_STEPS = \
 	"sh scripts/lint.sh" \
-	"signoff run signoff/pollux_prml.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function" \
+	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function"
+CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
-	"signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb -j 8 --out build/signoff/ci_early"
+	"signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb -j 4 --out build/signoff/ci_early"
+
+define ci_group
+	passed=0; failed=0; \
+	for step in $(2); do \
+		echo "=== $$step"; \
+		if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_LOG)/$(1).count
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
+	( $(call ci_group,function,$(CI_FUNCTION_STEPS)) ) > $(CI_LOG)/function.log 2>&1 & \
+	( $(call ci_group,flow,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOG)/flow.log; \
+	wait; \
+	cat $(CI_LOG)/function.log; \
+	passed=0; failed=0; \
+	for group in function flow; do \
+		test -s $(CI_LOG)/$$group.count || { echo "=== group $$group left no count"; failed=$$((failed + 1)); continue; }; \
+		read group_passed group_failed < $(CI_LOG)/$$group.count; \
+		passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

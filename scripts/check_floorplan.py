@@ -6,7 +6,7 @@ import re
 import subprocess
 import sys
 
-MUTATIONS = ["utilization", "overlap", "channel", "orientation", "keep_out", "pin_side", "layer", "chain"]
+MUTATIONS = ["utilization", "overlap", "channel", "orientation", "keep_out", "pin_side", "layer", "chain", "outline"]
 if sys.argv[1:] == ["--list-mutations"]:
     print(" ".join(MUTATIONS))
     sys.exit(0)
@@ -23,6 +23,8 @@ except ImportError:
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOLERANCE_PCT = 0.5
 PLAN_WIDTH_UM = 2690.0
+# Outline at RTL freeze, in um; a later synthesis must not move it
+FROZEN_DIE_UM = (2649.28, 1324.64)
 SRAM_MASTERS = ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 PIN_SIDES = [
     (r"adc_.*|clk_adc|rst_adc_n", "west"),
@@ -96,6 +98,9 @@ def mutate(name, block, settings):
             if scan_input is not None and scan_input.getNet() is not None:
                 scan_input.disconnect()
                 break
+    elif name == "outline":
+        die = block.getDieArea()
+        block.setDieArea(odb.Rect(0, 0, die.xMax() + 10880, die.yMax() + 5440))
     else:
         raise SystemExit("unknown mutation %s" % name)
 
@@ -191,6 +196,8 @@ def main():
           % (utilization, target, TOLERANCE_PCT))
     ratio = die.dx() / die.dy()
     check(abs(ratio - 2.0) < 0.001, "outline %.2f x %.2f um, ratio %.4f" % (die.dx() / dbu, die.dy() / dbu, ratio))
+    check(round(die.dx() / dbu, 2) == FROZEN_DIE_UM[0] and round(die.dy() / dbu, 2) == FROZEN_DIE_UM[1],
+          "outline %.2f x %.2f um, frozen at %.2f x %.2f um" % (die.dx() / dbu, die.dy() / dbu, *FROZEN_DIE_UM))
 
     # SRAMS
     edge = float(settings["MACRO_EDGE_UM"]) * dbu

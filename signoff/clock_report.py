@@ -39,7 +39,7 @@ def measure(database, corner, views, spef, log_dir):
         raise RuntimeError(f"openroad stopped at corner {corner} (code {result.returncode}, log {log})")
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M)}
     trees = {name: (int(buffers), int(sinks)) for name, buffers, sinks
-             in re.findall(r"^TREE (\S+) port_buffers (\d+) port_sinks (\d+)$", text, re.M)}
+             in re.findall(r"^TREE (\S+) port_buffers (\d+) port_sinks (\d+) port_diodes \d+$", text, re.M)}
     errors = re.findall(r"^ERROR (.*)$", text, re.M)
     sinks = re.findall(r"^SINK (.*)$", text, re.M)
     return figures, trees, errors, sinks, log

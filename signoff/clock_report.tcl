@@ -47,24 +47,27 @@ proc is_buffer {master_name} {
 }
 
 # TREE PRESENT
-# A clock whose port still drives registers directly has no tree.
+# A clock whose port still drives registers directly has no tree. Antenna
+# diodes on the port net are no sinks of the clock.
 set block [ord::get_db_block]
 foreach clock_name {clk_core clk_adc clk_ring} {
     set net [[$block findBTerm $clock_name] getNet]
     set direct 0
     set buffers 0
+    set diodes 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
         set master [[$iterm getInst] getMaster]
-        if {[is_buffer [$master getName]]} {
+        if {[string match *__diode_* [$master getName]]} {
+            incr diodes
+        } elseif {![$iterm isInputSignal]} {
+            continue
+        } elseif {[is_buffer [$master getName]]} {
             incr buffers
         } else {
             incr direct
         }
     }
-    puts "TREE $clock_name port_buffers $buffers port_sinks $direct"
+    puts "TREE $clock_name port_buffers $buffers port_sinks $direct port_diodes $diodes"
 }
 
 # CLK_CORE
