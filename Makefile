@@ -44,7 +44,7 @@ PLACE_INPUTS = flow/padding.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_trunk.tcl flow/cts_finish.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_setup.tcl flow/route_antenna.tcl
 
-.PHONY: all synth floorplan global_place place cts route final views signoff \
+.PHONY: all synth floorplan global_place place cts route eco final views signoff \
 	ci ci-flow check-floorplan check-floorplan-mutants picture clean FORCE
 all: place
 
@@ -173,10 +173,26 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 
 route: $(STAMPS)/route.done
 
-$(STAMPS)/final.hash: FORCE | $(STAMPS)/route.done
-	$(call hash,final,route,)
+# ECO on the routed database: the diodes of the last antenna repairs come
+# after the last repair of slew and capacitance
+$(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
+	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_electrical.tcl)
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_IN=$(DB)/route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_IN=$(DB)/route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef ECO_OUT=$(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.odb $(DB)/eco.odb
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/final.hash: FORCE | $(STAMPS)/eco.done
+	$(call hash,final,eco,)
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
