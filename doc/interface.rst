@@ -303,6 +303,11 @@ registers             kept, RESTARTED set         all to reset values         ke
   ready once it sees the reader ready. The first pair accepted is the one on
   the first clk_adc edge after that. Every pair that the core reads was
   written after both sides left reset.
+* clk_core must run during a reset of rst_adc_n alone. The core clears its
+  read pointer only when it sees writer_ready low, which lasts from the reset
+  until 5 clk_adc cycles after its release. A reset that begins and ends
+  while clk_core is stopped leaves the read pointer where it was, and the
+  pairs that follow are read out of order.
 * After rst_adc_n alone, the detector holds the pairs that it has in flight
   until new pairs arrive, so the first words after the restart carry bits
   from before it. The output unit keeps its frame position, so up to three
