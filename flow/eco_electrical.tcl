@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Diodes that the antenna repairs add after the last repair load their nets,
-# so slew and capacitance are repaired once more on the extracted wires.
+# so slew and capacitance are repaired once more on the extracted wires. The
+# margin covers sign-off's maximum RC, about 11% above the nominal extraction.
 read_spef $::env(ECO_SPEF)
 report_check_types -max_slew -max_capacitance -violators
 
@@ -25,7 +26,63 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# CLOCK LEAVES
+# A clk_core leaf whose registers lie far apart sees too much slew at its
+# clock pins (195 ps at tt against 150 on one leaf). Each leaf over 0.20 ns at
+# ss is split in two along its longer side, the far half on a second leaf
+# buffer beside it on the same feed.
+set split_nets [dict create]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_nets [lmap net [$block getNets] {
+    expr {[string match clk_core_leaf_*_net [$net getName]] ? $net : [continue]}}]
+foreach net $leaf_nets {
+    set name [$net getName]
+    set worst 0.0
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend sinks [sta::sta_to_db_pin $pin]
+    }
+    if {$worst <= 0.20} {
+        continue
+    }
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set feed [[$driver findITerm A] getNet]
+    set leaf [odb::dbInst_create $block $leaf_master "[$driver getName]_split"]
+    $leaf setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $feed
+    set leaf_net [odb::dbNet_create $block "[$driver getName]_split_clock"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    dict set split_nets $name $net
+    puts [format "eco_electrical.tcl: %s split, %.3f ns at ss, %d of %d registers moved" $name $worst \
+        [llength $far] [llength $sinks]]
+}
+global_connect
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -47,6 +104,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set changed [dict merge $changed $split_nets]
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
