@@ -174,17 +174,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 
 # ECO on the routed database: the diodes of the last antenna repairs come
-# after the last repair of slew and capacitance
+# after the last repair of slew and capacitance. A second round repairs the
+# nets of the first on their routed wires.
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_electrical.tcl)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-		ECO_IN=$(DB)/route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_IN=$(DB)/route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef ECO_OUT=$(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.odb $(DB)/eco.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_*
+	cp $(DB)/route.odb $(RESULTS)/5_4_eco_0.odb
+	for round in 1 2; do \
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
+			ECO_IN=$(RESULTS)/5_4_eco_$$((round - 1)).odb ECO_SPEF=$(RESULTS)/5_4_eco_$$round.spef || exit 1; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_IN=$(RESULTS)/5_4_eco_$$((round - 1)).odb \
+			ECO_SPEF=$(RESULTS)/5_4_eco_$$round.spef ECO_OUT=$(RESULTS)/5_4_eco_$$round.odb || exit 1; \
+	done
+	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_2.odb $(DB)/eco.odb
 	touch $@
 
 eco: $(STAMPS)/eco.done
