@@ -109,13 +109,14 @@ Bench runs are named by their ``+test=`` argument.
        typical to slow, beyond the 10% derate, and the clk_core tree was
        estimated at 3.2 to 3.5 ns against 3.5 ns.
      - note
-     - No fix. The traceback read path keeps 1.5 ns of slack at the slow
-       corner beyond the derate, and its figures are marked as estimates.
-       The clk_core trunk is to be designed rather than left to the stock
-       tree; it is not built yet.
-     - Sign-off timing of the traceback path at the slow corner, and the
-       clock tree's insertion report; neither has been run. Placement puts
-       the path at +3.82 ns with ideal clocks, an estimate.
+     - No fix to the read path, which keeps more than 1.5 ns of slack at
+       the slow corner beyond the derate; its figures are marked as
+       estimates. The clk_core trunk is designed by script
+       (``flow/cts_trunk.tcl``) rather than left to the stock tree.
+     - Sign-off timing of the routed block (run R8) puts the traceback read
+       path at +3.10 ns at ss, an estimate. ``signoff/clock_report.py`` with
+       sign-off's parasitics gives clk_core insertion 3.700 ns against 3.5,
+       which is open (run R8).
    * - S1
      - A phase detector that compares against the adaptive levels lets the
        phase drift, because the levels absorb a slow phase shift as edge

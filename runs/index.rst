@@ -26,6 +26,9 @@ R3     global route, macro moved    8278e14  global route     --         --     
 R4     flow, aligned rows           629614f  global route     +0.009     0.000       +0.061      0         --     --
 R5     first whole sign-off run     8e85f72  GDS, sign-off    +0.702     0.000       +0.039      0         0      49.02% utilization
 B2     bench coverage and mutants   d7f4951  function         --         --          --          --        --     28 of 30 mutants
+R6     sign-off, diodes before      46b4a19  GDS, sign-off    +0.452     0.000       +0.047      0         0      49.09% utilization
+R7     R6 with ECO, split leaves    d9211df  GDS, sign-off    +0.444     0.000       +0.047      0         0      49.09% utilization
+R8     R6 with two ECO rounds       05d681a  GDS, sign-off    +0.456     0.000       +0.047      0         0      49.09% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -47,13 +50,16 @@ the loop filter through the main tap, with 12.5% FIFO-empty cycles, averages
 of 57,264 at 24x CD; 10.25 and 11 at 159.84 Mb/s). It is a model figure: the
 RTL's loop latency has no committed measurement yet.
 
-R5's figures are sign-off's, with extracted parasitics: WNS is setup in func
-at ss, hold the least of both modes at ff (shift), and utilization counts
-every placed cell over the core. R5 failed electrical and the bench
-(``r5_first_signoff.rst``).
+The figures of R5 to R8 are sign-off's, with extracted parasitics: WNS is
+setup in func at ss, hold the least of both modes at ff (shift), and
+utilization counts every placed cell over the core. R5 failed electrical and
+the bench (``r5_first_signoff.rst``). R6 failed electrical and clock pin
+slew, R7 and R8 one net of electrical, and the clock script's insertion and
+skew targets stay open (``r6_signoff.rst``).
 
 Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``b1_bench_mutants.rst``, ``p3_equalizer_sum.rst`` (P2, P3, S3),
 ``r0_route_trial.rst`` (R0 to R3), ``c1_clock_trees.rst``,
-``r5_first_signoff.rst``, ``b2_bench_coverage.rst``. The placed layout is
-``placement.png`` (P3), and the routed one ``routed.png``.
+``r5_first_signoff.rst``, ``b2_bench_coverage.rst``, ``r6_signoff.rst`` (R6
+to R8). The placed layout is ``placement.png`` (P3), the routed one
+``routed.png`` (R8), and ``capture_view_r8.txt`` is R8's ADC capture view.

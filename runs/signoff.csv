@@ -1,0 +1,57 @@
+name,figure,value
+pollux_prml,bench_acquisition_us,57.91
+pollux_prml,bench_bits_checked,16640
+pollux_prml,bench_blank_lead_bits,0
+pollux_prml,bench_blank_recovery_bits,0
+pollux_prml,bench_channel_mbps,159.824
+pollux_prml,bench_cycles,20404
+pollux_prml,bench_defect_bits_wrong,210
+pollux_prml,bench_fill_bits_checked,268
+pollux_prml,bench_flywheel_restarts,7
+pollux_prml,bench_format_relock_us_cd,40
+pollux_prml,bench_format_relock_us_dvd,71.4
+pollux_prml,bench_format_unlock_us_cd,15.2
+pollux_prml,bench_format_unlock_us_dvd,6.4
+pollux_prml,bench_frames_checked,12
+pollux_prml,bench_kp_scatter_ratio,2.03
+pollux_prml,bench_level_distance_early,85.3
+pollux_prml,bench_level_distance_late,58.7
+pollux_prml,bench_level_error_worst,2.9
+pollux_prml,bench_levels_adapted,12
+pollux_prml,bench_loop_kick_ppm_cd24x,-2780
+pollux_prml,bench_loop_kick_ppm_dvd4x,-2086
+pollux_prml,bench_loop_kick_ppm_full,-4433
+pollux_prml,bench_loop_recovery_ns_cd24x,1500
+pollux_prml,bench_loop_recovery_ns_dvd4x,1500
+pollux_prml,bench_loop_recovery_ns_full,1000
+pollux_prml,bench_nco_centre_ppm,200
+pollux_prml,bench_nco_step_defect_read_ppm,2307
+pollux_prml,bench_nco_step_error_ppm,47
+pollux_prml,bench_nco_step_move_ppm,545
+pollux_prml,bench_nco_step_quiet_read_ppm,1934
+pollux_prml,bench_nco_swing_ppm,2628
+pollux_prml,bench_overflow_us_after_adc_reset,2.8
+pollux_prml,bench_overflow_us_first,106.4
+pollux_prml,bench_recovery_us_adc,48.9
+pollux_prml,bench_recovery_us_adc_clock_pause,53.89
+pollux_prml,bench_recovery_us_adc_clock_stopped_in_reset,74.68
+pollux_prml,bench_recovery_us_core,12.59
+pollux_prml,bench_recovery_us_overrun,8.47
+pollux_prml,bench_ring_bytes_checked,5089
+pollux_prml,bench_short_words_checked,67
+pollux_prml,bench_tap_movement,3.6013
+pollux_prml,bench_taps,9
+pollux_prml,bench_words_checked,1040
+pollux_prml,cell_area_um2,454380
+pollux_prml,core_area_um2,3.42514e+06
+pollux_prml,die_area_um2,3.50934e+06
+pollux_prml,excepted_endpoints,3884
+pollux_prml,exceptions,14
+pollux_prml,hold_slack_ns,0.046648
+pollux_prml,max_delays_ns,12.5
+pollux_prml,period_ns,12.5
+pollux_prml,power_mw,102.667
+pollux_prml,setup_slack_ns,0.45645
+pollux_prml,synth_cells,73285
+pollux_prml,timed_endpoints,16971
+pollux_prml,wire_length_um,2.20654e+06
