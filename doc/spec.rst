@@ -54,16 +54,17 @@ ring node              ``ring_node``         clk_ring     passes frames, serves 
 registers              ``cfg_regs``          clk_core     configuration and status
 =====================  ====================  ===========  ==========================================
 
-The equalizer moves the size most. Its tap count ``TAPS`` may be 9 to 15, and
-we take the count whose size is nearest the planned 39,000 cells. No count
-reaches that, because the equalizer's multipliers, mapped for speed at the
-slow corner, bring the block to about 65,000 logic cells even at the smallest
-count. With 11 taps synthesis gave 70,122 logic cells (cells less buffers and
-ties) and 3,669 registers, with 9 taps 64,934 and 3,517. The top therefore
-sets ``TAPS`` = 9. Nothing was padded or cut to move the count, and the
-throughput does not depend on it. The equalizer's sum stage later became a
+The planned size is 72,000 cells at ``TAPS`` = 9, the smallest accepted tap
+count. It was first estimated at about 39,000 cells, which proved low: the
+equalizer's multipliers, mapped for speed at the slow corner, bring the block
+to about 65,000 logic cells even at 9 taps, and no tap count reaches the first
+estimate. Trial synthesis gave 70,122 logic cells (cells less buffers and
+ties) and 3,669 registers with 11 taps, and 64,934 and 3,517 with 9. The top
+therefore sets ``TAPS`` = 9. The equalizer's sum stage later became a
 carry-save tree with a prefix adder to meet the period, which brought the
-block to 71,739 logic cells at 9 taps.
+block to 71,739 logic cells at 9 taps, and the corrected plan follows that
+figure. Nothing was padded or cut to move the count, and the throughput does
+not depend on it.
 
 Every cell that synthesis must not invent sits behind a wrapper:
 ``sram_1024x8``, ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``),
