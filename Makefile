@@ -55,7 +55,7 @@ all: place
 # outline) are made by it. $(call hash,NAME,UPSTREAM,FILES)
 define hash
 	@mkdir -p $(STAMPS)
-	@{ cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null; $(if $(3),sha256sum $(3),true) | sed 's|$(PROJECT_DIR)/||'; \
+	@{ cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null; $(if $(3),sha256sum $(3),true) | sed -e 's|$(BUILD)/||' -e 's|$(PROJECT_DIR)/||'; \
 	   openroad -version; yosys -V; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
 	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
@@ -174,23 +174,42 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 
 # ECO on the routed database: the diodes of the last antenna repairs come
-# after the last repair of slew and capacitance. A second round repairs the
-# nets of the first on their routed wires.
+# after the last repair of slew and capacitance. Each round is judged on
+# sign-off's extraction rules, maximum RC for slew, capacitance and fanout at
+# ss and minimum RC for hold at ff, and rounds repeat until a check of the
+# routed result finds no miss.
+ECO_ROUNDS = 4
+ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_RUN = $(RESULTS)/5_4_eco
+
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
-	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_electrical.tcl)
+	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_*
-	cp $(DB)/route.odb $(RESULTS)/5_4_eco_0.odb
-	for round in 1 2; do \
-		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
-			ECO_IN=$(RESULTS)/5_4_eco_$$((round - 1)).odb ECO_SPEF=$(RESULTS)/5_4_eco_$$round.spef || exit 1; \
+	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*
+	cp $(DB)/route.odb $(ECO_RUN)_0.odb
+	round=0; \
+	while true; do \
+		for rules in max min; do \
+			$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$${rules}_$$round \
+				ECO_IN=$(ECO_RUN)_$$round.odb ECO_RULES=$(ECO_RULES).$$rules.calibre \
+				ECO_SPEF=$(ECO_RUN)_$${round}_$$rules.spef || exit 1; \
+		done; \
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
+			ECO_IN=$(ECO_RUN)_$$round.odb ECO_SPEF=$(ECO_RUN)_$${round}_max.spef \
+			ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef ECO_COUNT=$(ECO_RUN)_$$round.count || exit 1; \
+		misses=$$(cat $(ECO_RUN)_$$round.count); \
+		echo "eco: $$misses misses after round $$round"; \
+		test "$$misses" -eq 0 && break; \
+		test $$round -lt $(ECO_ROUNDS) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
-			RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_IN=$(RESULTS)/5_4_eco_$$((round - 1)).odb \
-			ECO_SPEF=$(RESULTS)/5_4_eco_$$round.spef ECO_OUT=$(RESULTS)/5_4_eco_$$round.odb || exit 1; \
-	done
-	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco_2.odb $(DB)/eco.odb
+			RUN_LOG_NAME_STEM=5_4_eco_$$((round + 1)) ECO_IN=$(ECO_RUN)_$$round.odb \
+			ECO_SPEF=$(ECO_RUN)_$${round}_max.spef ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef \
+			ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb || exit 1; \
+		round=$$((round + 1)); \
+	done; \
+	cp $(ECO_RUN)_$$round.odb $(RESULTS)/5_route.odb; \
+	cp $(ECO_RUN)_$$round.odb $(DB)/eco.odb
 	touch $@
 
 eco: $(STAMPS)/eco.done

@@ -277,8 +277,9 @@ Loop filter and NCO
 The filter updates once per valid pair. The proportional term is the phase
 error times 256 shifted right by KP_SHIFT, in step LSBs. The integrator holds
 the step with 26 fraction bits and adds the phase error times 256 shifted
-right by KI_SHIFT. The new step is the integrator truncated to the step LSB
-plus the proportional term, clamped to the u2.14 range. The reset gains are KP_SHIFT 8
+right by KI_SHIFT, and saturates at 0 and at 2^28 - 1. The new step is the
+saturated integrator truncated to the step LSB plus the proportional term,
+clamped to the u2.14 range. The reset gains are KP_SHIFT 8
 and KI_SHIFT 5.
 
 The interpolator is a cubic Lagrange filter through four ADC samples, with the

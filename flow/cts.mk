@@ -2,7 +2,7 @@
 # flow/cts_trunk.tcl builds the clk_core trunk, taps and gated branches and
 # the delayed clk_adc root, and sets CTS_ARGS to the nets left to the tree
 # builder. flow/cts_finish.tcl clocks the SRAMs from the register tree and
-# balances the branches. Port budgets follow the built tree, so the SDC is
+# balances the leaves. Port budgets follow the built tree, so the SDC is
 # read again after it and timing is repaired then (flow/cts_post.tcl, sourced
 # at the end of flow/cts_finish.tcl).
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_trunk.tcl

@@ -14,10 +14,12 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Diodes that the antenna repairs add after the last repair load their nets,
-# so slew and capacitance are repaired once more on the extracted wires. The
-# margin covers sign-off's maximum RC, about 11% above the nominal extraction.
-read_spef $::env(ECO_SPEF)
-report_check_types -max_slew -max_capacitance -violators
+# so slew and capacitance are repaired once more on sign-off's maximum-RC
+# extraction, and hold on its minimum-RC one.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF_MIN)
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # REPAIR
 set before [dict create]
@@ -82,7 +84,13 @@ foreach net $leaf_nets {
         [llength $far] [llength $sinks]]
 }
 global_connect
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# A net that this round routes again is judged on its new wires by the next
+# check, so the margin only covers the estimate of the new buffers' wires
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+if {$hold < 0.02} {
+    repair_timing -hold -hold_margin 0.03 -verbose
+}
 detailed_placement
 check_placement -verbose
 
