@@ -232,18 +232,84 @@ $(BUILD)/route.png: $(STAMPS)/final.done flow/picture_routed.py
 final: $(STAMPS)/final.done $(BUILD)/route.png
 
 # HAND-OFF VIEWS
-$(STAMPS)/views.done: $(STAMPS)/final.done flow/views.tcl
-	@mkdir -p $(HANDOFF)
-	cp $(DB)/final.gds $(HANDOFF)/pollux_prml.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/pollux_prml.v
-	cp $(SDC) $(HANDOFF)/pollux_prml.sdc
-	for corner in slow fast; do \
-		SIGNOFF_MODE=func VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(ORFS) run \
-			RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
+# Written from the final database by the project's scripts, one corner per
+# session. Parasitics are extracted as sign-off extracts them: the kit's
+# max-RC rules at the slow corner and min-RC rules at the fast one.
+# `make handoff-views DB=... HANDOFF=...` writes them from another database.
+.PHONY: handoff-views check-views check-views-mutants
+RCX_DIR   = $(PDK_ROOT)/sky130A/libs.tech/openlane
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TECH_LEF  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+VIEW_LIBS_slow  = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name)_TT_1p8V_25C.lib)
+VIEW_LIBS_fast  = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach name,$(SRAM_NAMES),$(VIEWS)/$(name)_TT_1p8V_25C_fast.lib)
+VIEW_RULES_slow = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+VIEW_RULES_fast = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+VIEW_THREADS ?= 4
+VIEW_LOGS    ?= $(BUILD)/views_logs
+VIEW_SCRIPTS = flow/views.tcl flow/views_sdc.tcl scripts/pin_order.py scripts/check_views.py scripts/check_sdc.tcl \
+	signoff/clock_report.py signoff/clock_report.tcl
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+export VIEW_THREADS
+
+# $(call corner_views,CORNER): SPEF, Liberty and, at slow, netlist and LEF
+define corner_views
+VIEW_CORNER=$(1) VIEW_DB=$(DB)/final.odb VIEW_OUT=$(HANDOFF) VIEW_SDC=$(SDC) VIEW_TECH_LEF=$(TECH_LEF) \
+	VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_RULES=$(VIEW_RULES_$(1)) \
+	$(VIEW_OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1
+endef
+
+# $(call mode_sdc,MODE): the mode's constraints, after the slow SPEF
+define mode_sdc
+VIEW_MODE=$(1) VIEW_DB=$(DB)/final.odb VIEW_OUT=$(HANDOFF) VIEW_SDC=$(SDC) VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	VIEW_SPEF=$(HANDOFF)/pollux_prml_slow.spef PROJECT_DIR=$(PROJECT_DIR) \
+	$(VIEW_OPENROAD) flow/views_sdc.tcl > $(VIEW_LOGS)/views_sdc_$(1).log 2>&1
+endef
+
+$(STAMPS)/views.done: $(STAMPS)/final.done $(SDC) $(VIEW_SCRIPTS) $(wildcard tests/cases/views_sdc_*.sed)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory check-views-mutants
 	touch $@
 
 views: $(STAMPS)/views.done
+
+# The clock targets are judged at sign-off. Here the capture view must be
+# written and the clock script must have run to its verdict, which is shown.
+handoff-views: $(SRAM_VIEWS)
+	rm -rf $(HANDOFF) $(VIEW_LOGS)
+	mkdir -p $(HANDOFF) $(VIEW_LOGS)
+	cp $(DB)/final.gds $(HANDOFF)/pollux_prml.gds
+	$(call corner_views,slow)
+	$(call corner_views,fast)
+	$(call mode_sdc,func)
+	$(call mode_sdc,shift)
+	python3 scripts/pin_order.py $(DB)/final.odb --out $(HANDOFF)
+	python3 signoff/clock_report.py $(DB)/final.odb --views $(VIEWS) --spef-ss $(HANDOFF)/pollux_prml_slow.spef \
+		--spef-ff $(HANDOFF)/pollux_prml_fast.spef --view $(HANDOFF)/pollux_prml_capture.rpt \
+		--log-dir $(VIEW_LOGS)/clock_report > $(VIEW_LOGS)/clock_report.log 2>&1 || true
+	grep -E '^CLOCKS (PASS|FAIL)' $(VIEW_LOGS)/clock_report.log
+	VIEW_LOGS=$(VIEW_LOGS) python3 scripts/check_views.py $(HANDOFF)
+
+check-views:
+	VIEW_LOGS=$(VIEW_LOGS) python3 scripts/check_views.py $(HANDOFF)
+
+# The constraint check must fail on a copy of the func SDC broken in each way
+# that it looks for
+check-views-mutants:
+	@test -s $(HANDOFF)/pollux_prml_func.sdc || { echo "no $(HANDOFF)/pollux_prml_func.sdc: make views first"; exit 1; }
+	@mkdir -p $(VIEW_LOGS)/mutants
+	@for case in tests/cases/views_sdc_*.sed; do \
+		name=$$(basename $$case .sed); \
+		sed -f $$case $(HANDOFF)/pollux_prml_func.sdc > $(VIEW_LOGS)/mutants/$$name.sdc; \
+		if cmp -s $(HANDOFF)/pollux_prml_func.sdc $(VIEW_LOGS)/mutants/$$name.sdc; then \
+			echo "mutant $$name: the case changes nothing"; exit 1; \
+		fi; \
+		if VIEW_LOGS=$(VIEW_LOGS)/mutants python3 scripts/check_views.py $(HANDOFF) --sdc $(VIEW_LOGS)/mutants/$$name.sdc func \
+			> $(VIEW_LOGS)/mutants/$$name.log 2>&1; then \
+			echo "mutant $$name: not caught"; exit 1; \
+		else \
+			echo "mutant $$name: caught: $$(grep -m1 '^FAIL' $(VIEW_LOGS)/mutants/$$name.log)"; \
+		fi; \
+	done
 
 # CHECKS
 # The flow through global placement stops on an unconstrained endpoint, a
@@ -349,3 +415,15 @@ CLOCK_DB ?= $(DB)/cts.odb
 .PHONY: clock-report
 clock-report:
 	python3 signoff/clock_report.py $(CLOCK_DB)
+
+# Tree paths of the latest and earliest clk_core sinks, branches and gates;
+# CLOCK_SPEF empty for the placement estimate
+CLOCK_SPEF ?=
+.PHONY: clock-paths
+clock-paths:
+	@mkdir -p build/clock_paths
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=ss CLOCK_VIEWS=$(VIEWS) CLOCK_PATHS=20 CLOCK_BRANCH_PATHS= \
+		CLOCK_SDC=$(SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+		openroad -no_init -no_splash -threads 4 -exit flow/clock_paths.tcl > build/clock_paths/paths.log 2>&1
+	grep -E '^(FIGURE|DONE)' build/clock_paths/paths.log
+	grep -q '^DONE' build/clock_paths/paths.log

@@ -25,6 +25,16 @@ TIGHTER = {"core_insertion": -1, "core_skew": -1, "adc_insertion_min": 1, "adc_i
            "lane_skew": -1, "lane_to_lane_skew": -1}
 
 
+def repository_path(path):
+    """The path inside the repository, also where a folder of it is a link."""
+    real = os.path.realpath(path)
+    for entry in sorted(os.listdir(ROOT)):
+        top = os.path.realpath(os.path.join(ROOT, entry))
+        if real == top or real.startswith(top + os.sep):
+            return os.path.join(entry, os.path.relpath(real, top))
+    return os.path.relpath(os.path.abspath(path), ROOT)
+
+
 def measure(database, corner, views, spef, log_dir):
     environment = dict(os.environ, CLOCK_DB=database, CLOCK_CORNER=corner, CLOCK_VIEWS=views,
                        CLOCK_SDC=SDC, CLOCK_SPEF=spef or "")
@@ -152,16 +162,33 @@ def main():
               f"(spread {figures['clk_ring_skew_ns']:.3f})")
     # CAPTURE VIEW
     if arguments.view:
+        def judged(passed):
+            return "PASS" if passed else "FAIL"
+
         with open(arguments.view, "w") as view:
-            view.write(f"# pollux_prml ADC capture at the pins, from {arguments.database}\n")
+            view.write(f"# pollux_prml ADC capture at the pins, from {repository_path(arguments.database)}\n")
             view.write("# corner lane[bit] data min max clock min max setup hold (ns, pin to D and pin to CK)\n")
+            view.write("# corner lane skew NS limit NS verdict (spread of pin to D minus pin to CK)\n")
+            view.write("# ss clk_adc insertion EARLIEST LATEST limits MIN MAX verdict (to the capture flops)\n")
             for corner in ("ss", "ff"):
                 figures, _, _, sinks, _ = results[corner]
                 for line in sinks:
                     view.write(f"{corner} {line}\n")
                 for lane in ("adc_even", "adc_odd"):
-                    view.write(f"{corner} {lane} skew {figures[f'{lane}_skew_ns']:.4f}\n")
-                view.write(f"{corner} lane_to_lane skew {figures['lane_to_lane_skew_ns']:.4f}\n")
+                    if f"{lane}_skew_ns" in figures:
+                        skew = figures[f"{lane}_skew_ns"]
+                        view.write(f"{corner} {lane} skew {skew:.4f} limit {limits['lane_skew']:.4f} "
+                                   f"{judged(skew < limits['lane_skew'])}\n")
+                if "lane_to_lane_skew_ns" in figures:
+                    skew = figures["lane_to_lane_skew_ns"]
+                    view.write(f"{corner} lane_to_lane skew {skew:.4f} limit {limits['lane_to_lane_skew']:.4f} "
+                               f"{judged(skew < limits['lane_to_lane_skew'])}\n")
+            figures = results["ss"][0]
+            if figures.get("capture_flops", 0) > 0:
+                earliest, latest = figures["adc_earliest_ns"], figures["adc_insertion_ns"]
+                view.write(f"ss clk_adc insertion {earliest:.4f} {latest:.4f} limits {limits['adc_insertion_min']:.4f} "
+                           f"{limits['adc_insertion_max']:.4f} "
+                           f"{judged(earliest >= limits['adc_insertion_min'] and latest <= limits['adc_insertion_max'])}\n")
         print(f"INFO capture view in {arguments.view}")
     print(f"INFO logs in {log_dir}")
     print(f"CLOCKS {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")

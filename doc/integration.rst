@@ -1,0 +1,382 @@
+Pollux-PRML integration notes
+=============================
+
+Pollux-PRML (``pollux_prml``) is one flat block in sky130hd with six SRAM
+macros. The ADC's two sample lanes and their clock come in on the west edge,
+the demodulator word leaves on the east edge, and the chip's register ring
+and core clock enter on the north edge. The scan ports sit on the south edge.
+What is seen at the ports and in the registers is specified in *Pollux-PRML
+interface*, and the design and its budgets in *Pollux-PRML read detector*
+(the specification).
+
+The block is not signed off yet. Figures below come from run R8 (commit
+05d681a) unless a line names another source. R8 passed timing in both modes
+at ss, tt and ff, and it misses the clk_core insertion and skew targets and
+the slew of one net (see Open items). Each figure will be renewed from the
+closing run.
+
+Outline and pins
+----------------
+
+The die is 2649.28 x 1324.64 um and was frozen at RTL freeze. Signals use
+met1 to met4 only. The abstract obstructs met1 to met4 over the whole die,
+and met5 carries only the supply straps, which are the block's supply pins.
+
+=====  =====  ==========================================  ======================
+edge   layer  pins                                        place
+=====  =====  ==========================================  ======================
+west   met3   ``clk_adc``, ``adc_even[7:0]``,             y 597.4 to 706.2 um,
+              ``adc_odd[7:0]``, ``rst_adc_n``             lanes at 5.44 um pitch
+east   met3   ``demod_data[15:0]``, ``demod_valid``,      y 616.4 to 708.9 um,
+              ``demod_sync``                              5.44 um pitch
+north  met2   ``clk_core``, ``rst_core_n``                x 1202.2 and 1212.3 um
+north  met2   ``clk_ring``, ``rst_ring_n``,               x 205.4 to 498.9 um
+              ``ring_in_data[7:0]``, ``ring_in_frame``,
+              ``ring_out_data[7:0]``, ``ring_out_frame``
+south  met2   ``scan_en``, ``test_mode``,                 x 107.9 to 498.9 um
+              ``scan_in[7:0]``, ``scan_out[7:0]``
+=====  =====  ==========================================  ======================
+
+The west and east orders below are the hand-off pin orders. They were
+generated from R8's final database by the committed script with
+``python3 scripts/pin_order.py build/flow/db/final.odb --rst``, which gives
+each pin's layer and centre. ``make views`` writes the same lists as
+``pollux_prml_pins_west.csv`` and ``pollux_prml_pins_east.csv``. The even lane
+sits above clk_adc and the odd lane below it, bit 0 nearest the clock, so
+the chip should bring the 17 pins in as one bus.
+
+West edge, from south to north:
+
+=====  ===============  =====  ======  =======
+order  pin              layer  x (um)  y (um)
+=====  ===============  =====  ======  =======
+1      ``rst_adc_n``    met3   0.150   597.380
+2      ``adc_odd[7]``   met3   0.150   619.140
+3      ``adc_odd[6]``   met3   0.150   624.580
+4      ``adc_odd[5]``   met3   0.150   630.020
+5      ``adc_odd[4]``   met3   0.150   635.460
+6      ``adc_odd[3]``   met3   0.150   640.900
+7      ``adc_odd[2]``   met3   0.150   646.340
+8      ``adc_odd[1]``   met3   0.150   651.780
+9      ``adc_odd[0]``   met3   0.150   657.220
+10     ``clk_adc``      met3   0.150   662.660
+11     ``adc_even[0]``  met3   0.150   668.100
+12     ``adc_even[1]``  met3   0.150   673.540
+13     ``adc_even[2]``  met3   0.150   678.980
+14     ``adc_even[3]``  met3   0.150   684.420
+15     ``adc_even[4]``  met3   0.150   689.860
+16     ``adc_even[5]``  met3   0.150   695.300
+17     ``adc_even[6]``  met3   0.150   700.740
+18     ``adc_even[7]``  met3   0.150   706.180
+=====  ===============  =====  ======  =======
+
+East edge, from south to north:
+
+=====  ==================  =====  ========  =======
+order  pin                 layer  x (um)    y (um)
+=====  ==================  =====  ========  =======
+1      ``demod_sync``      met3   2649.130  616.420
+2      ``demod_valid``     met3   2649.130  621.860
+3      ``demod_data[0]``   met3   2649.130  627.300
+4      ``demod_data[1]``   met3   2649.130  632.740
+5      ``demod_data[2]``   met3   2649.130  638.180
+6      ``demod_data[3]``   met3   2649.130  643.620
+7      ``demod_data[4]``   met3   2649.130  649.060
+8      ``demod_data[5]``   met3   2649.130  654.500
+9      ``demod_data[6]``   met3   2649.130  659.940
+10     ``demod_data[7]``   met3   2649.130  665.380
+11     ``demod_data[8]``   met3   2649.130  670.820
+12     ``demod_data[9]``   met3   2649.130  676.260
+13     ``demod_data[10]``  met3   2649.130  681.700
+14     ``demod_data[11]``  met3   2649.130  687.140
+15     ``demod_data[12]``  met3   2649.130  692.580
+16     ``demod_data[13]``  met3   2649.130  698.020
+17     ``demod_data[14]``  met3   2649.130  703.460
+18     ``demod_data[15]``  met3   2649.130  708.900
+=====  ==================  =====  ========  =======
+
+Clocks
+------
+
+The three clocks are asynchronous to one another. Every crossing inside the
+block is synchronized and bounded by the block's own constraints, so the
+chip need not relate their phases. In ``shift`` all three run at 25 MHz.
+
+=========  ===================================  =======  ===========  ==================================
+clock      source                               func     pin          insertion at ss (R8)
+=========  ===================================  =======  ===========  ==================================
+clk_core   chip clock generator                 80 MHz   north, met2  2.891 to 3.700 ns at the registers
+clk_adc    the ADC, forwarded with the lanes    70 MHz   west, met3   1.302 to 1.451 ns at the capture
+                                                                      flops
+clk_ring   register ring                        20 MHz   north, met2  up to 1.913 ns at the registers
+=========  ===================================  =======  ===========  ==================================
+
+The insertion figures come from ``signoff/clock_report.py`` with sign-off's
+parasitics. clk_core misses its targets of 3.5 ns insertion and 0.6 ns skew
+(0.809 ns in R8). The timing views give each clock's insertion as its clock
+tree path, without the SDC's driving cell on the clock port, so the chip's
+own clock driver is counted once. In the slow view of R8's database the
+rising edge of clk_core reaches the registers 2.68 to 3.45 ns after the pin.
+
+ADC interface
+-------------
+
+Each rising edge of clk_adc carries one pair of samples. The lanes are
+launched on that edge and captured on the next one. At the block's pins a
+lane bit must change no earlier than 2.0 ns and no later than 5.0 ns after
+the clk_adc edge at the ``clk_adc`` pin. The data are then stable from
+5.0 ns to 16.3 ns, and with the capture flops clocked 1.0 to 2.0 ns after
+the pin the capture edge falls inside that span. The specification derives
+this window in section Clocks and resets.
+
+The lanes are timed from the ``clk_adc`` pin, not from the block's clock
+tree, so any skew between the clock and the lanes on the chip's routes spends
+this window. The chip should route the clock and the 16 lane bits together
+from the ADC to the west edge. Hold is the tight side. The capture registers
+need:
+
+* every lane bit at its pin between 2.0 and 5.0 ns after the clock edge at
+  the ``clk_adc`` pin, at both corners, and
+* ``clk_adc`` driven at least as strongly as ``sky130_fd_sc_hd__buf_4``,
+  which the constraints assume and on which the capture insertion of 1.0 to
+  2.0 ns rests.
+
+The capture view ``pollux_prml_capture.rpt`` lists every bit's pin-to-D and
+pin-to-CK delay at ss and ff. R8 gives:
+
+======  ===========  =============  ==========  =========  ===========  ==========
+corner  pin to D     pin to CK      lane skew   lane to    least setup  least hold
+                                    even / odd  lane skew  slack        slack
+======  ===========  =============  ==========  =========  ===========  ==========
+ss      0.306-0.407  1.302-1.451    64 / 39 ps  68 ps      9.341 ns     0.976 ns
+ff      0.107-0.143  0.487-0.543    22 / 12 ps  23 ps      9.130 ns     1.557 ns
+limit                1.0-2.0 at ss  400 ps      800 ps     0            0
+======  ===========  =============  ==========  =========  ===========  ==========
+
+Delays are in ns. A lane's skew is the spread, over its bits, of pin-to-D
+minus pin-to-CK.
+
+Register ring
+-------------
+
+The ring passes through the north edge on clk_ring, one byte and its frame
+bit per cycle. Every byte leaves on ``ring_out`` exactly 8 clk_ring cycles
+after it entered, from a register, and frames for other nodes pass
+unchanged. This node answers address 0x50. Frames, status codes, the
+register map and the handshake timing are in *Pollux-PRML interface*,
+section Register ring and section Register map.
+
+Ring inputs arrive up to 25 ns after the clk_ring edge, and ring outputs
+leave early enough to give the next node 25 ns before the following edge.
+Both budgets count from the mean clk_ring arrival at the block's registers. The hand-off constraints name a register
+clock pin near that mean as the reference (``-reference_pin``).
+
+Resets
+------
+
+Each domain has its own active-low reset pin. A reset is asserted at once and
+released through the domain's reset synchronizer two edges of its own clock
+after the pin rises, so each clock must run when its reset is released. No
+port accepts a transfer while the logic behind it is in reset.
+
+============  =====================================================================
+reset alone   effect
+============  =====================================================================
+rst_adc_n     clears the FIFO's write side. Pairs are accepted again once the write
+              side sees the reader ready. Registers are kept and RESTARTED is set,
+              and the timing loop reacquires.
+rst_core_n    clears every clk_core flop, the registers included, and the FIFO's
+              write side. Ring frames for this node are answered 0x82 until the
+              core is ready again, 2 to 6 clk_ring cycles after release. No word
+              leaves until the first detected sync mark.
+rst_ring_n    clears the ring node's handshake and answer logic. Frames keep
+              passing 8 cycles late, and frames for this node are not answered.
+              Registers are kept.
+============  =====================================================================
+
+The outcome at every port is tabled in *Pollux-PRML interface*, section
+Resets.
+
+clk_core must run during a reset of rst_adc_n alone. The core clears its
+FIFO read pointer only when it sees writer_ready low, which lasts from the
+reset until 5 clk_adc cycles after its release. An ADC reset that begins and
+ends while clk_core is stopped leaves the read pointer where it was, and the
+pairs that follow are read out of order.
+
+At power-up the chip should:
+
+#. hold all three resets low from power-on, with the three clocks running,
+   and keep the ring idle (frame low, data 0) for at least 9 clk_ring edges,
+   since the ring node's forwarding path has no reset and ``ring_out`` is
+   undefined until then,
+#. release rst_adc_n, rst_ring_n and rst_core_n, in that order, and
+#. address this node only after the core is ready. Until then the node
+   answers 0x82, and software repeats the frame.
+
+The testbench powers up that way, with the resets held for 15 clk_ring
+cycles and released about 40 ns apart. Each reset alone, in mid-traffic, is
+covered by its ``+test=resets`` run.
+
+Scan
+----
+
+The block has full scan with clock gating. Every flop except the synchronizer
+first stages is a scan flop, and no chain mixes domains, so there are no
+lockup latches. ``scan_en`` selects the scan input of every flop and drives
+the test enable of every clock gate. ``test_mode`` bypasses the synchronizers
+and makes every reset act straight from its pin.
+
+=====  ========  =====================================  ===================
+chain  clock     contents                               length (R8 netlist)
+=====  ========  =====================================  ===================
+0-5    clk_core  core logic, six strips across the die  525 flops each
+6      clk_adc   capture, FIFO storage and write side   162 flops
+7      clk_ring  ring node                              186 flops
+=====  ========  =====================================  ===================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths come from
+R8's scan shift check on the final netlist, which shifted a pattern through
+every chain. A shift of the longest chain takes 525 x 40 ns, about 21 us.
+
+======  ===========  =============  ========================
+mode    ``scan_en``  ``test_mode``  clocks
+======  ===========  =============  ========================
+func    0            0              80, 70 and 20 MHz
+shift   1            1              all three at 25 MHz
+======  ===========  =============  ========================
+
+Only these two modes are constrained. A capture mode for pattern generation
+has no constraints in this hand-off.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs
+(vccd1 and vssd1). The grid has met1 rails on the rows, met4 vertical straps
+(1.6 um wide, 27.14 um pitch) and met5 horizontal straps (1.6 um wide, 27.2 um
+pitch for each net). The met5 straps run from x = 10.12 to 2639.02 um and are
+the supply pins of the abstract, 47 for VDD and 48 for VSS. A macro grid ties
+each SRAM's met4 ring to the met5 straps that cross it.
+
+The grid is designed to be fed at both ends of every met5 strap, on the west
+and east edges, where the chip's ring meets the block. The chip must reach
+every strap end, because the drop estimate below assumes it.
+
+IR drop
+-------
+
+The limit is 3% of each rail, 54 mV at 1.8 V. The chip's own grid adds its
+drop to ours, and its share comes on top of the block's 3%.
+
+==============================  ===============  ===========  ==============================  =============
+source                          SRAM power       total        feed                            static drop
+==============================  ===============  ===========  ==============================  =============
+specification, section Power    6 mW per macro,  61 mW        both ends of each met5 strap    6.1 mV worst,
+(IR estimate)                   36 mW                                                         under 10 mV
+sign-off R8, workload run       54.3 mW from     102.7 mW     every met5 strap held at its    0.8 mV VDD,
+                                the SRAMs'                    supply along its whole length   0.778 mV VSS
+                                Liberty
+==============================  ===============  ===========  ==============================  =============
+
+Both figures are estimates. The SRAM power is either the specification's
+6 mW per macro or what the macros' typical-only Liberty states. Sign-off
+feeds each strap along its whole length, so its figure is low for a block fed
+at the strap ends only. The specification's one-dimensional solution for
+end-fed straps, with the macros as point loads, is the figure to budget
+against (6.1 mV, 0.34% at 1.8 V).
+
+Views
+-----
+
+``make views`` writes every view from the final database into ``build/views/``
+and checks them (``scripts/check_views.py``). The two corners are the
+sign-off corners, each timed in a session of its own. The SRAMs have a typical
+view only (TT, 1.8 V, 25 C), and it stands in at both corners.
+
+==============================  =================================================  ==================================
+file                            contents                                           corner
+==============================  =================================================  ==================================
+``pollux_prml.gds``             final layout with filler cells and metal fill,     --
+                                SRAM layouts merged
+``pollux_prml.lef``             abstract: signal pins, obstructions on met1 to     --
+                                met4, ``VDD`` and ``VSS`` pins on met5, clock
+                                pins with USE CLOCK
+``pollux_prml.v``               final netlist, flat, antenna diodes kept, no       --
+                                tap, fill or decap cells
+``pollux_prml_func.sdc``,       constraints of each mode, written from a timer     slow, for the choice of reference
+``pollux_prml_shift.sdc``       session by ``flow/views_sdc.tcl``                  pins
+``pollux_prml_slow.spef``       parasitics, the kit's max-RC rules                 slow
+``pollux_prml_fast.spef``       parasitics, the kit's min-RC rules                 fast
+``pollux_prml_slow.lib``        timing model of mode func                          ss_100C_1v60 with the slow SPEF
+``pollux_prml_fast.lib``        timing model of mode func                          ff_n40C_1v95 with the fast SPEF
+``pollux_prml_pins_west.csv``,  pin orders from ``scripts/pin_order.py``           --
+``pollux_prml_pins_east.csv``
+``pollux_prml_capture.rpt``     each lane bit's capture delays, lane skews and     ss and ff
+                                clk_adc insertion, with their limits
+==============================  =================================================  ==================================
+
+The parasitics are extracted as sign-off extracts them, with the kit's
+rules (``rules.openrcx.sky130A.max.calibre`` and ``...min.calibre``) and its
+via resistances. On R8's database both files equal sign-off's own, apart from
+the date line. Flat instance names contain ``/``, so the SPEF's divider is
+``|``. In OpenROAD, call ``sta::set_path_divider |`` before ``read_spef``.
+
+Each timing model is written with one corner loaded, from the func
+constraints without their driving cell, so that the chip's drivers replace
+ours. Each SDC is complete in itself: it holds port delays as numbers from
+named register clock pins, the case analysis of its mode, and every exception
+with its reason above it. The views check reads each SDC into a fresh
+``sta`` with the final netlist, the slow Liberty, the SRAM views and the slow
+SPEF, and fails on any warning, on a name that matches nothing and on an
+unconstrained endpoint. On R8's database that session gives setup slack of
++0.456 ns in func and +5.087 ns in shift, as sign-off did.
+
+Constraints by mode
+-------------------
+
+Both modes share the drivers (``sky130_fd_sc_hd__buf_4`` on every input), the
+20 fF load on every output, the 1.5 ns transition limit, the uncertainty
+(375 ps setup, 50 ps hold) and the derates (5% early and late on cells and
+nets, 10% on the SRAMs, whose view is typical only).
+
+=============================  ==============================  ============================
+item                           func                            shift
+=============================  ==============================  ============================
+clocks                         12.5, 14.285 and 50 ns          40 ns each
+``scan_en``, ``test_mode``     0, 0                            1, 1
+``adc_*`` input                2.0 ns min, 5.0 ns max from     0 min, 10 ns max from the
+                               the clk_adc pin                 mean clk_adc arrival
+``ring_in_*``, ``ring_out_*``  25 ns max, 0 min                10 ns max, 0 min
+``demod_*`` output             5.6 ns max, 0 min               10 ns max, 0 min
+``scan_in``, ``scan_out``      25% of the chain's clock        10 ns max, 0 min
+                               period
+resets                         12.5 ns max delay, no hold      as func
+crossings                      12.5 ns max delay without       as func
+                               clock latency, no hold
+=============================  ==============================  ============================
+
+Port delays other than the ADC lanes count from the mean arrival of their
+clock at the block's registers. The reasons for each exception stand above
+it in the hand-off SDC. The specification gives the crossings in section
+Clocks and resets (Crossings).
+
+Estimates
+---------
+
+The SRAMs have typical views only, so these figures are estimates:
+
+* slack on every path that starts or ends at an SRAM, at both corners, among
+  them the traceback read path (+3.10 ns at ss in R8) and the longest path at
+  ff (survivor ``dout1`` to the traceback state, +4.714 ns in R8),
+* the SRAMs' share of the power (54.3 mW) and with it the IR drop, and
+* the clk_core insertion at the SRAM clock pins (within 0.265 ns of the flops'
+  mean arrival in R8).
+
+Open items
+----------
+
+* clk_core insertion and skew, 3.700 ns and 0.809 ns at ss against 3.5 and
+  0.6 (R8). The chip's clock budget should carry the measured figures until
+  they close.
+* One ECO net to ``u_survivor_mem/u_surv_b0`` drives 82.69 fF against its
+  81.49 fF limit (R8). The net lies inside the block, away from the ports.

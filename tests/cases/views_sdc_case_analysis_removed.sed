@@ -1,0 +1,1 @@
+/^set_case_analysis .*\[get_ports {scan_en}\]/d

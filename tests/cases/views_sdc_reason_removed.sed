@@ -1,0 +1,1 @@
+/^# Hold is meaningless between asynchronous clocks$/d

@@ -1,0 +1,1 @@
+0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {no_such_/
