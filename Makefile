@@ -182,10 +182,24 @@ ECO_ROUNDS = 4
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_RUN = $(RESULTS)/5_4_eco
 
-$(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
-	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl)
+# The kit's SRAM Liberty limits the outputs' load on the bus group, which the
+# flow's timer does not pass to the bus's pins, while sign-off judges it. The
+# ECO reads copies that repeat the limit in each pin group.
+ECO_VIEWS = $(VIEWS)/eco
+ECO_SRAM_VIEWS = $(patsubst $(VIEWS)/%,$(ECO_VIEWS)/%,$(SRAM_VIEWS))
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+$(ECO_VIEWS)/%.lib: $(VIEWS)/%.lib flow/sram_bus_limits.awk
+	@mkdir -p $(ECO_VIEWS)
+	awk -f flow/sram_bus_limits.awk $< > $@
+
+$(ECO_VIEWS)/%.lef: $(VIEWS)/%.lef
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
+	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/sram_bus_limits.awk)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
 	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*
 	cp $(DB)/route.odb $(ECO_RUN)_0.odb
 	round=0; \
@@ -195,14 +209,14 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 				ECO_IN=$(ECO_RUN)_$$round.odb ECO_RULES=$(ECO_RULES).$$rules.calibre \
 				ECO_SPEF=$(ECO_RUN)_$${round}_$$rules.spef || exit 1; \
 		done; \
-		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
+		$(ORFS) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
 			ECO_IN=$(ECO_RUN)_$$round.odb ECO_SPEF=$(ECO_RUN)_$${round}_max.spef \
 			ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef ECO_COUNT=$(ECO_RUN)_$$round.count || exit 1; \
 		misses=$$(cat $(ECO_RUN)_$$round.count); \
 		echo "eco: $$misses misses after round $$round"; \
 		test "$$misses" -eq 0 && break; \
 		test $$round -lt $(ECO_ROUNDS) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
-		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
 			RUN_LOG_NAME_STEM=5_4_eco_$$((round + 1)) ECO_IN=$(ECO_RUN)_$$round.odb \
 			ECO_SPEF=$(ECO_RUN)_$${round}_max.spef ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef \
 			ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb || exit 1; \
