@@ -197,7 +197,8 @@ $(ECO_VIEWS)/%.lef: $(VIEWS)/%.lef
 	cp $< $@
 
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
-	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/sram_bus_limits.awk)
+	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/eco_macro_loads.tcl \
+		flow/sram_bus_limits.awk)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
 	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*

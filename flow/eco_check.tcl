@@ -9,11 +9,19 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF_MIN)
 
+source $::env(FLOW_DIR)/eco_macro_loads.tcl
+set macro_loads [macro_load_misses 0]
+foreach miss $macro_loads {
+    lassign $miss name net load limit
+    puts [format "eco_check.tcl: %s drives %.2f fF against %.2f" $name [expr {$load * 1000}] [expr {$limit * 1000}]]
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set fanouts [sta::max_fanout_violation_count]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set caps [expr {$caps + [llength $macro_loads]}]
 report_checks -path_delay min -format full_clock_expanded
 set misses [expr {$slews + $caps + $fanouts + ($hold < 0.0 ? 1 : 0)}]
 puts [format "eco_check.tcl: %d slew, %d capacitance, %d fanout misses, hold %.3f ns" \

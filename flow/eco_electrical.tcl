@@ -88,6 +88,19 @@ global_connect
 # A net that this round routes again is judged on its new wires by the next
 # check, so the margin only covers the estimate of the new buffers' wires
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# SRAM outputs over their load limit get a buffer at the pin
+source $::env(FLOW_DIR)/eco_macro_loads.tcl
+set macro_buffers 0
+foreach miss [macro_load_misses 5] {
+    lassign $miss name net load limit
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [get_pins $name]] -location [list $x $y] \
+        -buffer_name eco_sram_out_[incr macro_buffers]
+    puts [format "eco_electrical.tcl: %s drove %.2f fF against %.2f, buffered" $name [expr {$load * 1000}] [expr {$limit * 1000}]]
+}
 if {$hold < 0.02} {
     repair_timing -hold -hold_margin 0.03 -verbose
 }

@@ -1,0 +1,31 @@
+# The timer's violation counts and repair_design leave out the load limits of
+# macro outputs, which sign-off judges, so the ECO reads each SRAM output's
+# check itself. Returns {pin net load limit} for each output whose load is
+# over its limit less the margin (percent).
+proc macro_load_misses {margin} {
+    set misses {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins $name]
+            if {[llength $pin] != 1} {
+                utl::error FLW 942 "eco_macro_loads.tcl: pin $name not found"
+            }
+            set net [get_nets -of_objects $pin]
+            with_output_to_variable text [list report_check_types -max_capacitance -verbose -digits 5 -net $net]
+            if {![regexp {max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} $text -> limit load]} {
+                utl::error FLW 941 "eco_macro_loads.tcl: no capacitance check read for $name"
+            }
+            if {$load > $limit * (1.0 - $margin / 100.0)} {
+                lappend misses [list $name [$iterm getNet] $load $limit]
+            }
+        }
+    }
+    return $misses
+}
