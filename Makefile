@@ -197,7 +197,7 @@ $(ECO_VIEWS)/%.lef: $(VIEWS)/%.lef
 	cp $< $@
 
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
-	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/eco_macro_loads.tcl \
+	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/eco_limits.tcl \
 		flow/sram_bus_limits.awk)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
@@ -364,7 +364,9 @@ SIGNOFF_STEPS = \
 	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 		--spef-ff $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(HANDOFF)/pollux_prml_capture.rpt \
 		--log-dir build/ownchecks/clock_report" \
-	"python3 scripts/check_floorplan.py $(DB)/place.odb"
+	"python3 scripts/check_floorplan.py $(DB)/place.odb" \
+	"$(MAKE) --no-print-directory loop-bench" \
+	"$(MAKE) --no-print-directory loop-bench-mutants"
 
 signoff: views
 	@passed=0; failed=0; \
@@ -375,13 +377,38 @@ signoff: views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# LOOP PROBE RUNS
+# The loop filter and loop latency runs read inside the design, so they build
+# apart from the listed bench runs, with LOOP_PROBES defined. Each broken loop
+# filter in tests/cases must fail them.
+LOOP_BENCH = build/loop_bench
+.PHONY: loop-bench loop-bench-mutants
+loop-bench:
+	scripts/loop_bench.sh $(LOOP_BENCH)/base
+
+loop-bench-mutants:
+	@for case in tests/cases/loop_filter_*.sed; do \
+		name=$$(basename $$case .sed); \
+		mkdir -p $(LOOP_BENCH)/$$name; \
+		sed -f $$case rtl/loop_filter.sv > $(LOOP_BENCH)/$$name/loop_filter.sv; \
+		if cmp -s rtl/loop_filter.sv $(LOOP_BENCH)/$$name/loop_filter.sv; then \
+			echo "mutant $$name: the case changes nothing"; exit 1; \
+		fi; \
+		if scripts/loop_bench.sh $(LOOP_BENCH)/$$name $(LOOP_BENCH)/$$name/loop_filter.sv > $(LOOP_BENCH)/$$name.log 2>&1; then \
+			echo "mutant $$name: not caught"; exit 1; \
+		else \
+			echo "mutant $$name: caught: $$(grep -m1 '^FAIL' $(LOOP_BENCH)/$$name.log)"; \
+		fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, each group in order. Every step
 # runs even when an earlier one failed, and the last line counts them.
 CI_LOG = build/ci
 CI_FUNCTION_STEPS = \
 	"sh scripts/lint.sh" \
-	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function"
+	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function" \
+	"$(MAKE) --no-print-directory loop-bench"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \

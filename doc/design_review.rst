@@ -39,8 +39,9 @@ Bench runs are named by their ``+test=`` argument.
      - Stage registers advance every cycle and carry the valid flag. Only
        history registers shift on a valid pair.
      - ``+test=loopstep``, quarter-bit phase steps at 4x DVD, 24x CD and
-       the full rate, with FIFO-empty cycles. ``python3 model/run_long.py
-       latency``.
+       the full rate, with FIFO-empty cycles. ``+test=latency`` (bench
+       built with ``LOOP_PROBES``) times the loop on the RTL at the same
+       rates. ``python3 model/run_long.py latency``.
    * - R3
      - rst_adc_n alone at pointer 13 clears three Gray bits at once. The core
        can read 19 pairs that were never written, which can fake a 14T mark.
@@ -136,7 +137,10 @@ Bench runs are named by their ``+test=`` argument.
        the NCO phase register, and the total counted with the tap delay and
        pairing, 9.5 to 13 cycles.
      - ``python3 model/run_long.py latency`` (worst 13 at 4x DVD and 24x CD,
-       11 at 159.84 Mb/s). ``+test=loopstep``.
+       11 at 159.84 Mb/s, counted per sample). ``+test=latency`` (bench
+       built with ``LOOP_PROBES``) on the RTL: worst 12 cycles per step
+       change at 4x DVD and 24x CD and 10 at 159.84 Mb/s, and the model's
+       figures when counted per sample. ``+test=loopstep``.
    * - S3
      - A foreign reset that clears running flops asynchronously can land
        mid-cycle in the other domain and leave half-updated state, since it

@@ -235,23 +235,45 @@ Three samples take 2.3 cycles on average at 4x DVD (1.31 samples a cycle) and
 data. The stage registers advance on every cycle, so FIFO-empty cycles add
 only through that spacing.
 
-========================  ==========  ===========  ===========================
-rate                      model mean  model worst  samples at the worst
-========================  ==========  ===========  ===========================
-4x DVD, 104.6 Mb/s        10.91       13           25 of 53,317
-24x CD, 103.7 Mb/s        10.92       13           276 of 57,264
-159.84 Mb/s               10.25       11           13,437 of 52,993
-========================  ==========  ===========  ===========================
+The reference model counts per sample, from the cycle in which a sample is
+taken to the first cycle whose NCO phase reflects that sample's error, after
+lock, with 7 pairs arriving in every 8 cycles (``python3 model/run_long.py
+latency``). That count places the phase register after the loop filter for
+every sample, so it is one cycle longer than the definition above when the
+sample is the second of its cycle.
 
-The reference model counts from the cycle whose NCO phase a sample uses to the
-first cycle whose phase reflects that sample's error, after lock, with 7 pairs
-arriving in every 8 cycles (``python3 model/run_long.py latency``). The RTL
-was also measured once in a unit bench that is not kept in the repository,
-with two copies of the loop on one ADC stream, the second copy's step raised
-for one cycle, in 62 trials per rate. The loop took 10 to 12 cycles at 4x DVD and 24x CD and 9 to
-10 at 159.84 Mb/s. The loop therefore meets 13 cycles, but with no margin in
-the rare worst case at 4x DVD and 24x CD, where a pair waits for FIFO data.
-Any further register in the loop needs a register taken out elsewhere.
+The testbench measures the loop on the RTL in its ``latency`` run. It
+follows every interpolator sample from the cycle in which it is taken to the
+cycle in which the loop filter takes the phase error of the pair that holds
+the sample two places later, whose main tap it is. With LMS_EN at 0 the taps
+keep their reset values, and the run checks that each equalizer output
+equals the interpolated sample two places earlier, so the pairing is proved
+by value. It counts in both ways: per sample as the model does, and per step
+change, from every cycle whose step moved a sample to the cycle in which the
+responding step is in use. The run reads signals inside the design, so it is
+built with ``LOOP_PROBES`` defined and is not one of the sign-off bench's
+runs. The figures below, in core cycles, come from that run with
+``+latency_cycles=150000`` (150,000 cycles after lock at each rate). The
+default 30,000 cycles give the same worst cases and means within 0.01.
+
+========================  ====================  ====================  ====================
+rate                      model, per sample     RTL, per sample       RTL, per step change
+                          (mean, worst)         (mean, worst)         (mean, worst)
+========================  ====================  ====================  ====================
+4x DVD, 104.6 Mb/s        10.91, 13             10.91, 13             10.58, 12
+24x CD, 103.7 Mb/s        10.92, 13             10.93, 13             10.60, 12
+159.84 Mb/s               10.25, 11             10.25, 11             9.50, 10
+========================  ====================  ====================  ====================
+
+The per-sample counts of the RTL and the model agree within 0.01 cycles on
+the mean and exactly on the worst case. At 4x DVD the worst step change takes
+12 cycles: 2 until the first sample that it moves is taken (the phase
+register and one cycle without a sample), 2 more until the pair holding the
+sample two places later is complete, 3 in the interpolator, 3 in the
+equalizer and slicer, 1 in the phase detector and 1 in the loop filter. The
+loop therefore meets 13 cycles with one cycle to spare. The per-sample count
+reaches 13 in 0.2% of samples at 4x DVD and 0.5% at 24x CD. Any further
+register in the loop needs a register taken out elsewhere.
 
 Phase detector
 ~~~~~~~~~~~~~~

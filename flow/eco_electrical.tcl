@@ -31,25 +31,21 @@ global_route -start_incremental
 
 # CLOCK LEAVES
 # A clk_core leaf whose registers lie far apart sees too much slew at its
-# clock pins (195 ps at tt against 150 on one leaf). Each leaf over 0.20 ns at
-# ss is split in two along its longer side, the far half on a second leaf
-# buffer beside it on the same feed.
+# clock pins. Each leaf over 0.20 ns at ss is split in two along its longer
+# side, the far half on a second leaf buffer beside it on the same feed.
+source $::env(FLOW_DIR)/eco_limits.tcl
 set split_nets [dict create]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set leaf_nets [lmap net [$block getNets] {
-    expr {[string match clk_core_leaf_*_net [$net getName]] ? $net : [continue]}}]
-foreach net $leaf_nets {
+foreach leaf [slow_clock_leaves 0.20] {
+    lassign $leaf net worst
     set name [$net getName]
-    set worst 0.0
     set sinks {}
-    foreach pin [get_pins -of_objects [get_nets $name]] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
         }
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        lappend sinks [sta::sta_to_db_pin $pin]
     }
-    if {$worst <= 0.20} {
+    if {[llength $sinks] < 4} {
         continue
     }
     set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
@@ -90,7 +86,6 @@ global_connect
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # SRAM outputs over their load limit get a buffer at the pin
-source $::env(FLOW_DIR)/eco_macro_loads.tcl
 set macro_buffers 0
 foreach miss [macro_load_misses 5] {
     lassign $miss name net load limit

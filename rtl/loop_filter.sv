@@ -32,7 +32,7 @@ module loop_filter (
   assign integral_term = error_wide >>> ki_shift;
   assign proportional_term = error_wide >>> kp_shift;
   assign integral_sum = $signed({6'b000000, integral}) + integral_term;
-  assign step_sum = ($signed({6'b000000, integral_clamped}) + (proportional_term <<< 12)) >>> 12;
+  assign step_sum = (integral_sum + (proportional_term <<< 12)) >>> 12;
 
   always_comb begin
     if (integral_sum < 34'sd0) begin

@@ -1,3 +1,4 @@
+# MACRO OUTPUTS
 # The timer's violation counts and repair_design leave out the load limits of
 # macro outputs, which sign-off judges, so the ECO reads each SRAM output's
 # check itself. Returns {pin net load limit} for each output whose load is
@@ -28,4 +29,32 @@ proc macro_load_misses {margin} {
         }
     }
     return $misses
+}
+
+# CLOCK LEAVES
+# Sign-off holds register clock pins to 150 ps of slew at tt, a corner that
+# the ECO does not load; 0.20 ns at ss stands in for it (a leaf at 195 ps at
+# tt read 0.26 ns at ss). Returns {net worst} for each clk_core net driven by
+# a buffer whose register clock pins see more than the limit at ss.
+proc slow_clock_leaves {limit} {
+    set worst [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $net] || [dict get $worst $net] < $slew} {
+            dict set worst $net $slew
+        }
+    }
+    set leaves {}
+    dict for {net slew} $worst {
+        if {$slew > $limit} {
+            lappend leaves [list $net $slew]
+        }
+    }
+    return $leaves
 }

@@ -1,0 +1,1 @@
+s/integral <= integral_clamped;/integral <= integral_sum[27:0];/
