@@ -99,7 +99,23 @@ foreach miss [macro_load_misses 5] {
 if {$hold < 0.02} {
     repair_timing -hold -hold_margin 0.03 -verbose
 }
+
+# Only new and resized cells move. A legalizer that shifts untouched cells
+# leaves pins whose wires are rerouted without an access point (DRT-1231 on a
+# flop's RESET_B beside a new leaf buffer).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net of a new, moved or resized cell is routed again
