@@ -220,7 +220,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
 			RUN_LOG_NAME_STEM=5_4_eco_$$((round + 1)) ECO_IN=$(ECO_RUN)_$$round.odb \
 			ECO_SPEF=$(ECO_RUN)_$${round}_max.spef ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef \
-			ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb || exit 1; \
+			ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb ECO_LOG=$(LOGS)/5_4_eco_$$((round + 1)).log || exit 1; \
 		round=$$((round + 1)); \
 	done; \
 	cp $(ECO_RUN)_$$round.odb $(RESULTS)/5_route.odb; \

@@ -100,14 +100,16 @@ if {$hold < 0.02} {
     repair_timing -hold -hold_margin 0.03 -verbose
 }
 
-# Only new and resized cells move. A legalizer that shifts untouched cells
-# leaves pins whose wires are rerouted without an access point (DRT-1231 on a
-# flop's RESET_B beside a new leaf buffer).
+# Only new and resized cells move, and the tie cells, whose padding the
+# legalizer may restore. A legalizer that shifts untouched cells leaves pins
+# whose wires are rerouted without an access point (DRT-1231 on a flop's
+# RESET_B beside a new leaf buffer).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+        && [lindex [dict get $before $name] 2] eq $master_name && $master_name ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -145,7 +147,33 @@ dict for {name net} $changed {
 }
 puts "eco_electrical.tcl: [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# A pin beside a new cell can lose its access point while its own net keeps
+# its old wires (DRT-1231, on nets that the round did not touch). Those nets
+# are routed again too, and the router runs once more.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+        break
+    }
+    flush stdout
+    after 1000
+    set channel [open $::env(ECO_LOG)]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt > 3 || ![llength $pins]} {
+        error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco_electrical.tcl: [$net getName] routed again for $pin"
+        }
+    }
+    global_route -end_incremental
+}
 
 # ANTENNAS AND FILL
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
