@@ -146,33 +146,48 @@ dict for {name net} $changed {
     }
 }
 puts "eco_electrical.tcl: [dict size $changed] nets to route again"
+
+# A pin of a cell whose other pins are routed again can find no access point
+# among the wires already there (DRT-1231), on a net that the round did not
+# touch. The session then lists that net and stops, and the next attempt of
+# the round routes it again too.
+set reroute {}
+if {[file exists $::env(ECO_REROUTE)]} {
+    set channel [open $::env(ECO_REROUTE)]
+    set reroute [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco_electrical.tcl: $name routed again, listed by an earlier attempt"
+    }
+}
 global_route -end_incremental
 
-# A pin beside a new cell can lose its access point while its own net keeps
-# its old wires (DRT-1231, on nets that the round did not touch). Those nets
-# are routed again too, and the router runs once more.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
-        break
-    }
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
     flush stdout
     after 1000
     set channel [open $::env(ECO_LOG)]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {$attempt > 3 || ![llength $pins]} {
-        error $message
-    }
-    global_route -start_incremental
+    set added 0
     foreach {line pin} $pins {
         regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "eco_electrical.tcl: [$net getName] routed again for $pin"
+        set name [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
+        if {[lsearch -exact $reroute $name] < 0} {
+            lappend reroute $name
+            incr added
         }
     }
-    global_route -end_incremental
+    if {$added} {
+        set channel [open $::env(ECO_REROUTE) w]
+        puts $channel [join $reroute "\n"]
+        close $channel
+        puts "eco_electrical.tcl: $added nets without pin access listed for the next attempt"
+    }
+    error $message
 }
 
 # ANTENNAS AND FILL
