@@ -217,7 +217,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
 		echo "eco: $$misses misses after round $$round"; \
 		test "$$misses" -eq 0 && break; \
 		test $$round -lt $(ECO_ROUNDS) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
-		for attempt in 1 2 3; do \
+		for attempt in 1 2 3 4; do \
 			listed=$$(cat $(ECO_RUN)_$$((round + 1)).reroute 2>/dev/null | wc -l); \
 			$(ORFS) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
 				RUN_LOG_NAME_STEM=5_4_eco_$$((round + 1)) ECO_IN=$(ECO_RUN)_$$round.odb \
@@ -225,7 +225,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
 				ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb ECO_LOG=$(LOGS)/5_4_eco_$$((round + 1)).log \
 				ECO_REROUTE=$(ECO_RUN)_$$((round + 1)).reroute && break; \
 			test $$(cat $(ECO_RUN)_$$((round + 1)).reroute 2>/dev/null | wc -l) -gt $$listed || exit 1; \
-			test $$attempt -lt 3 || exit 1; \
+			test $$attempt -lt 4 || exit 1; \
 		done; \
 		round=$$((round + 1)); \
 	done; \
