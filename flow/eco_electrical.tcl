@@ -64,11 +64,15 @@ foreach leaf [slow_clock_leaves 0.20] {
     }
     set driver [[$net getFirstOutput] getInst]
     set feed [[$driver findITerm A] getNet]
-    set leaf [odb::dbInst_create $block $leaf_master "[$driver getName]_split"]
+    set leaf_name [$driver getName]_split
+    for {set count 2} {[$block findInst $leaf_name] ne "NULL" || [$block findNet ${leaf_name}_clock] ne "NULL"} {incr count} {
+        set leaf_name [$driver getName]_split$count
+    }
+    set leaf [odb::dbInst_create $block $leaf_master $leaf_name]
     $leaf setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $feed
-    set leaf_net [odb::dbNet_create $block "[$driver getName]_split_clock"]
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_clock]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
     foreach iterm $far {
