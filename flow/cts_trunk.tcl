@@ -235,17 +235,16 @@ foreach region $regions {
 }
 
 # GATED BRANCHES
-# Every gated branch has the same two levels below its gate: buffers at the
-# mean position of its registers, each driving at most six leaf buffers, and
-# a leaf buffer for each cluster of about 16 registers (k-means on position).
+# Every gated branch has the same two levels below its gate: root buffers,
+# each driving at most six leaf buffers, and a leaf buffer for each cluster of
+# about 16 registers (k-means on position).
 set leaf_size 16
 set leaves_per_root 6
 
-# A clock gate drives its group roots through a weak output, so a root whose
-# leaves lie far from the gate sits beside the gate and drives the long wire
-# itself
-set root_reach 400.0
-set roots_at_gate 0
+# A clock gate drives its group roots through a weak output, so the roots sit
+# beside the gate and drive the long wires themselves. Roots at the mean of
+# their leaves left the gate 210 um of wire, routed at 468 um, on u_dly_out's
+# word gate, whose leaves lie on both sides of it.
 set group_index 0
 foreach gate_inst $trunk::gate_groups {
     set gated_net [[$gate_inst findITerm GCLK] getNet]
@@ -308,21 +307,9 @@ foreach gate_inst $trunk::gate_groups {
     for {set part 0} {$part < $roots} {incr part} {
         set part_centres [lrange [lsort -real -index 0 $centres] [expr {$part * $leaves_per_root}] \
             [expr {($part + 1) * $leaves_per_root - 1}]]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach centre $part_centres {
-            set sum_x [expr {$sum_x + [lindex $centre 0]}]
-            set sum_y [expr {$sum_y + [lindex $centre 1]}]
-        }
-        set root_x [expr {$sum_x / [llength $part_centres]}]
-        set root_y [expr {$sum_y / [llength $part_centres]}]
         lassign [trunk::centre [$gate_inst findITerm GCLK]] gate_x gate_y
-        if {abs($root_x - $gate_x) + abs($root_y - $gate_y) > $root_reach} {
-            set root_x [expr {$gate_x + 6.0}]
-            set root_y $gate_y
-            incr roots_at_gate
-        }
-        set group_root [trunk::add_buffer $trunk_master clk_core_group_${group_index}_$part $root_x $root_y]
+        set group_root [trunk::add_buffer $trunk_master clk_core_group_${group_index}_$part \
+            [expr {$gate_x + 6.0 * ($part + 1)}] $gate_y]
         [$group_root findITerm A] connect $gated_net
         set group_net [trunk::add_net clk_core_group_${group_index}_$part]
         [$group_root findITerm X] connect $group_net
@@ -344,7 +331,7 @@ foreach gate_inst $trunk::gate_groups {
     }
     incr group_index
 }
-puts "cts_trunk.tcl: $group_index gated branches built, $roots_at_gate group roots beside their gate"
+puts "cts_trunk.tcl: $group_index gated branches built"
 
 # CLK_ADC
 # The capture flops must see the clock 1.0 to 2.0 ns after the pin at the
