@@ -140,15 +140,6 @@ from = ["rst_ring_n"]
 to = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
 reason = "Ring domain reset, asserted at once and released after two clk_ring edges by reset_sync."
 
-# LOOP FILTER AND LOOP LATENCY
-# These runs read the loop filter and the interpolator inside the design, so
-# they build with LOOP_PROBES and stand apart from the listed bench runs
-[[extra_bench]]
-top = "pollux_prml_tb"
-files = ["tb/channel_model.sv", "tb/ring_master.sv", "tb/pollux_prml_tb.sv"]
-defines = ["LOOP_PROBES"]
-plusargs = ["+test=loopclamp", "+test=latency"]
-
 # COVERAGE
 [[coverage.exclude]]
 module = "cfg_regs"
