@@ -68,8 +68,31 @@ foreach leaf [slow_clock_leaves 0.20] {
     for {set count 2} {[$block findInst $leaf_name] ne "NULL" || [$block findNet ${leaf_name}_clock] ne "NULL"} {incr count} {
         set leaf_name [$driver getName]_split$count
     }
+    set leaf_x [expr {$sum_x / [llength $far]}]
+    set leaf_y [expr {$sum_y / [llength $far]}]
+
+    # The new leaf gets its own copy of the delay cells ahead of the old one.
+    # Hung on a clkbuf_2 delay cell beside the old leaf, a split leaf slowed
+    # that cell from 0.20 to 0.59 ns, and the branch's other half came 0.6 ns
+    # earlier.
+    set delays {}
+    while {[set upstream [$feed getFirstOutput]] ne "NULL" && [string match clk_core_balance_* [[$upstream getInst] getName]]} {
+        set delays [linsert $delays 0 [[[$upstream getInst] getMaster] getName]]
+        set feed [[[$upstream getInst] findITerm A] getNet]
+    }
+    set index 0
+    foreach master_name $delays {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${leaf_name}_delay[incr index]]
+        $delay setLocation $leaf_x $leaf_y
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $feed
+        set feed [odb::dbNet_create $block ${leaf_name}_delay${index}_net]
+        $feed setSigType CLOCK
+        [$delay findITerm X] connect $feed
+        dict set split_nets [$feed getName] $feed
+    }
     set leaf [odb::dbInst_create $block $leaf_master $leaf_name]
-    $leaf setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $leaf setLocation $leaf_x $leaf_y
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $feed
     set leaf_net [odb::dbNet_create $block ${leaf_name}_clock]
@@ -80,8 +103,8 @@ foreach leaf [slow_clock_leaves 0.20] {
         $iterm connect $leaf_net
     }
     dict set split_nets $name $net
-    puts [format "eco_electrical.tcl: %s split, %.3f ns at ss, %d of %d registers moved" $name $worst \
-        [llength $far] [llength $sinks]]
+    puts [format "eco_electrical.tcl: %s split, %.3f ns at ss, %d of %d registers moved, %d delay cells copied" $name \
+        $worst [llength $far] [llength $sinks] [llength $delays]]
 }
 global_connect
 
