@@ -1,6 +1,6 @@
 # Slew, capacitance, fanout and clock leaf slew on the maximum-RC extraction
-# at ss, and hold on the minimum-RC one at ff (and at ss). Writes the count of
-# misses to ECO_COUNT.
+# at ss, hold on the minimum-RC one at ff (and at ss), and antenna ratios.
+# Writes the count of misses to ECO_COUNT.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -28,11 +28,12 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set fanouts [sta::max_fanout_violation_count]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set antennas [check_antennas]
 set caps [expr {$caps + [llength $macro_loads]}]
 report_checks -path_delay min -format full_clock_expanded
-set misses [expr {$slews + $caps + $fanouts + [llength $slow_leaves] + ($hold < 0.0 ? 1 : 0)}]
-puts [format "eco_check.tcl: %d slew, %d capacitance, %d fanout misses, %d slow clock leaves, hold %.3f ns" \
-    $slews $caps $fanouts [llength $slow_leaves] $hold]
+set misses [expr {$slews + $caps + $fanouts + [llength $slow_leaves] + $antennas + ($hold < 0.0 ? 1 : 0)}]
+puts [format "eco_check.tcl: %d slew, %d capacitance, %d fanout misses, %d slow clock leaves, %d antenna nets, hold %.3f ns" \
+    $slews $caps $fanouts [llength $slow_leaves] $antennas $hold]
 set out [open $::env(ECO_COUNT) w]
 puts $out $misses
 close $out

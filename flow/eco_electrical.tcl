@@ -193,7 +193,16 @@ foreach name $reroute {
 }
 global_route -end_incremental
 
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+# Rerouted nets can break the antenna rule again (three nets after R10's first
+# rounds, at ratios up to 631 against 400), so diodes go in after the router
+# and it runs again, three times at most, as the flow's own routing step does
+if {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+        repair_antennas -iterations 5 -ratio_margin 30
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    }
+} message]} {
     flush stdout
     after 1000
     set channel [open $::env(ECO_LOG)]
