@@ -9,11 +9,23 @@ What is seen at the ports and in the registers is specified in *Pollux-PRML
 interface*, and the design and its budgets in *Pollux-PRML read detector*
 (the specification).
 
-The block is not signed off yet. Figures below come from run R8 (commit
-05d681a) unless a line names another source. R8 passed timing in both modes
-at ss, tt and ff, and it misses the clk_core insertion and skew targets and
-the slew of one net (see Open items). Each figure will be renewed from the
-closing run.
+The block is signed off at run R10 (commit d21d299), which is release 1.0.
+Figures below come from R10 unless a line names another source. Sign-off
+gave this verdict::
+
+    SIGNOFF PASS pollux_prml: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` passed as well:
+
+* scan shift on the final netlist, all 8 chains (SCAN PASS),
+* the four-state check (PASS),
+* the clock report, with clk_core insertion 3.288 ns and skew 0.471 ns at ss
+  against 3.5 and 0.6 ns (CLOCKS PASS), and
+* the floorplan check (69 passed, 0 failed).
+
+R10 meets setup and hold in both modes at ss, tt and ff. Sign-off with its
+release bars (``--release``) on the same database also passed, 30 checks.
+The items that remain open are listed at the end.
 
 Outline and pins
 ----------------
@@ -38,7 +50,7 @@ south  met2   ``scan_en``, ``test_mode``,                 x 107.9 to 498.9 um
 =====  =====  ==========================================  ======================
 
 The west and east orders below are the hand-off pin orders. They were
-generated from R8's final database by the committed script with
+generated from R10's final database by the committed script with
 ``python3 scripts/pin_order.py build/flow/db/final.odb --rst``, which gives
 each pin's layer and centre. ``make views`` writes the same lists as
 ``pollux_prml_pins_west.csv`` and ``pollux_prml_pins_east.csv``. The even lane
@@ -103,20 +115,20 @@ block is synchronized and bounded by the block's own constraints, so the
 chip need not relate their phases. In ``shift`` all three run at 25 MHz.
 
 =========  ===================================  =======  ===========  ==================================
-clock      source                               func     pin          insertion at ss (R8)
+clock      source                               func     pin          insertion at ss (R10)
 =========  ===================================  =======  ===========  ==================================
-clk_core   chip clock generator                 80 MHz   north, met2  2.891 to 3.700 ns at the registers
-clk_adc    the ADC, forwarded with the lanes    70 MHz   west, met3   1.302 to 1.451 ns at the capture
+clk_core   chip clock generator                 80 MHz   north, met2  2.818 to 3.288 ns at the registers
+clk_adc    the ADC, forwarded with the lanes    70 MHz   west, met3   1.307 to 1.457 ns at the capture
                                                                       flops
-clk_ring   register ring                        20 MHz   north, met2  up to 1.913 ns at the registers
+clk_ring   register ring                        20 MHz   north, met2  up to 1.890 ns at the registers
 =========  ===================================  =======  ===========  ==================================
 
 The insertion figures come from ``signoff/clock_report.py`` with sign-off's
-parasitics. clk_core misses its targets of 3.5 ns insertion and 0.6 ns skew
-(0.809 ns in R8). The timing views give each clock's insertion as its clock
+parasitics. clk_core meets its targets of 3.5 ns insertion and 0.6 ns skew
+(0.471 ns in R10). The timing views give each clock's insertion as its clock
 tree path, without the SDC's driving cell on the clock port, so the chip's
-own clock driver is counted once. In the slow view of R8's database the
-rising edge of clk_core reaches the registers 2.68 to 3.45 ns after the pin.
+own clock driver is counted once. R10's logs do not report the clk_core
+arrival in the slow view, so no figure for it is given here.
 
 ADC interface
 -------------
@@ -142,14 +154,14 @@ need:
   2.0 ns rests.
 
 The capture view ``pollux_prml_capture.rpt`` lists every bit's pin-to-D and
-pin-to-CK delay at ss and ff. R8 gives:
+pin-to-CK delay at ss and ff. R10 gives:
 
 ======  ===========  =============  ==========  =========  ===========  ==========
 corner  pin to D     pin to CK      lane skew   lane to    least setup  least hold
                                     even / odd  lane skew  slack        slack
 ======  ===========  =============  ==========  =========  ===========  ==========
-ss      0.306-0.407  1.302-1.451    64 / 39 ps  68 ps      9.341 ns     0.976 ns
-ff      0.107-0.143  0.487-0.543    22 / 12 ps  23 ps      9.130 ns     1.557 ns
+ss      0.306-0.409  1.307-1.457    67 / 36 ps  70 ps      9.343 ns     0.971 ns
+ff      0.107-0.144  0.488-0.545    23 / 12 ps  24 ps      9.131 ns     1.555 ns
 limit                1.0-2.0 at ss  400 ps      800 ps     0            0
 ======  ===========  =============  ==========  =========  ===========  ==========
 
@@ -226,16 +238,16 @@ lockup latches. ``scan_en`` selects the scan input of every flop and drives
 the test enable of every clock gate. ``test_mode`` bypasses the synchronizers
 and makes every reset act straight from its pin.
 
-=====  ========  =====================================  ===================
-chain  clock     contents                               length (R8 netlist)
-=====  ========  =====================================  ===================
+=====  ========  =====================================  ====================
+chain  clock     contents                               length (R10 netlist)
+=====  ========  =====================================  ====================
 0-5    clk_core  core logic, six strips across the die  525 flops each
 6      clk_adc   capture, FIFO storage and write side   162 flops
 7      clk_ring  ring node                              186 flops
-=====  ========  =====================================  ===================
+=====  ========  =====================================  ====================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths come from
-R8's scan shift check on the final netlist, which shifted a pattern through
+R10's scan shift check on the final netlist, which shifted a pattern through
 every chain. A shift of the longest chain takes 525 x 40 ns, about 21 us.
 
 ======  ===========  =============  ========================
@@ -273,7 +285,7 @@ source                          SRAM power       total        feed              
 ==============================  ===============  ===========  ==============================  =============
 specification, section Power    6 mW per macro,  61 mW        both ends of each met5 strap    6.1 mV worst,
 (IR estimate)                   36 mW                                                         under 10 mV
-sign-off R8, workload run       54.3 mW from     102.7 mW     every met5 strap held at its    0.8 mV VDD,
+sign-off R10, workload run      54.3 mW from     102.7 mW     every met5 strap held at its    0.8 mV VDD,
                                 the SRAMs'                    supply along its whole length   0.778 mV VSS
                                 Liberty
 ==============================  ===============  ===========  ==============================  =============
@@ -317,9 +329,9 @@ file                            contents                                        
 
 The parasitics are extracted as sign-off extracts them, with the kit's
 rules (``rules.openrcx.sky130A.max.calibre`` and ``...min.calibre``) and its
-via resistances. On R8's database both files equal sign-off's own, apart from
-the date line. Flat instance names contain ``/``, so the SPEF's divider is
-``|``. In OpenROAD, call ``sta::set_path_divider |`` before ``read_spef``.
+via resistances. On R10's database both files equal sign-off's own ss and ff
+extractions, apart from the date line. Flat instance names contain ``/``, so
+the SPEF's divider is ``|``. In OpenROAD, call ``sta::set_path_divider |`` before ``read_spef``.
 
 Each timing model is written with one corner loaded, from the func
 constraints without their driving cell, so that the chip's drivers replace
@@ -328,8 +340,8 @@ named register clock pins, the case analysis of its mode, and every exception
 with its reason above it. The views check reads each SDC into a fresh
 ``sta`` with the final netlist, the slow Liberty, the SRAM views and the slow
 SPEF, and fails on any warning, on a name that matches nothing and on an
-unconstrained endpoint. On R8's database that session gives setup slack of
-+0.456 ns in func and +5.087 ns in shift, as sign-off did.
+unconstrained endpoint. On R10's database that session gives setup slack of
++0.703 ns in func and +4.994 ns in shift, as sign-off did.
 
 Constraints by mode
 -------------------
@@ -366,17 +378,26 @@ Estimates
 The SRAMs have typical views only, so these figures are estimates:
 
 * slack on every path that starts or ends at an SRAM, at both corners, among
-  them the traceback read path (+3.10 ns at ss in R8) and the longest path at
-  ff (survivor ``dout1`` to the traceback state, +4.714 ns in R8),
-* the SRAMs' share of the power (54.3 mW) and with it the IR drop, and
-* the clk_core insertion at the SRAM clock pins (within 0.265 ns of the flops'
-  mean arrival in R8).
+  them the traceback read path (survivor ``dout1`` to the traceback state,
+  +2.915 ns at ss in R10), which at ff is the longest path (+4.672 ns in R10),
+* the SRAMs' share of the power (54.3 mW in R10) and with it the IR drop, and
+* the clk_core insertion at the SRAM clock pins (within 0.200 ns of the
+  flops' mean arrival of 3.023 ns at ss in R10).
 
 Open items
 ----------
 
-* clk_core insertion and skew, 3.700 ns and 0.809 ns at ss against 3.5 and
-  0.6 (R8). The chip's clock budget should carry the measured figures until
-  they close.
-* One ECO net to ``u_survivor_mem/u_surv_b0`` drives 82.69 fF against its
-  81.49 fF limit (R8). The net lies inside the block, away from the ports.
+* Hold margin at ff is small, +0.048 ns in func and +0.046 ns in shift (R10),
+  after the 50 ps hold uncertainty. In func the least margin is on a scan
+  data input inside the equalizer, in shift on the ADC lane inputs (0 ns
+  minimum delay from the mean clk_adc arrival).
+* The hand-off SDC picks its reference clock pins (``-reference_pin``) from
+  the arrivals at the slow corner. At ff the named pin need not sit at the
+  mean arrival, so the chip should read the port delays as referred to the
+  named pin.
+* The LEF abstract has only been parsed. It has not yet been used in a
+  chip-level place and route.
+* The IR figure from sign-off (0.8 mV) feeds every met5 strap along its
+  whole length, so it is low for a block fed at the strap ends. The chip
+  should budget against the specification's end-fed estimate of 6.1 mV
+  until a drop is computed with the feed at the strap ends.

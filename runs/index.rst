@@ -29,6 +29,11 @@ B2     bench coverage and mutants   d7f4951  function         --         --     
 R6     sign-off, diodes before      46b4a19  GDS, sign-off    +0.452     0.000       +0.047      0         0      49.09% utilization
 R7     R6 with ECO, split leaves    d9211df  GDS, sign-off    +0.444     0.000       +0.047      0         0      49.09% utilization
 R8     R6 with two ECO rounds       05d681a  GDS, sign-off    +0.456     0.000       +0.047      0         0      49.09% utilization
+C2     tree per leaf, on R8's place d7f4951  clock tree       --         --          --          --        --     --
+B3     loop clamp and latency runs  d7f4951  function         --         --          --          --        --     --
+T1     trial, loop filter changed   48850bd  GDS, sign-off    +0.477     0.000       +0.032      0         0      49.06% utilization
+R9     closing run, frozen RTL      212d2c3  GDS, views       --         --          --          0         --     --
+R10    closing run, release 1.0     d21d299  GDS, sign-off    +0.703     0.000       +0.046      0         0      49.15% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -47,10 +52,13 @@ follows the tree, with placement estimates (``c1_clock_trees.rst``).
 M2 is ``python3 model/run_long.py latency``: the delay from an NCO change to
 the loop filter through the main tap, with 12.5% FIFO-empty cycles, averages
 10.91 cycles and reaches 13 in 25 of 53,317 samples at 4x DVD (10.92 and 276
-of 57,264 at 24x CD; 10.25 and 11 at 159.84 Mb/s). It is a model figure: the
-RTL's loop latency has no committed measurement yet.
+of 57,264 at 24x CD; 10.25 and 11 at 159.84 Mb/s). It is a model figure. B3 measures
+the loop on the RTL (``make loop-bench``, ``+test=latency``): worst 12 cycles per
+step change at 4x DVD and 24x CD and 10 at 159.84 Mb/s, and the model's 13 when
+counted per sample; its ``+test=loopclamp`` checks the NCO step with the
+integrator at both clamps (specification, section Loop filter and NCO).
 
-The figures of R5 to R8 are sign-off's, with extracted parasitics: WNS is
+The figures of R5 to R8, T1 and R10 are sign-off's, with extracted parasitics: WNS is
 setup in func at ss, hold the least of both modes at ff (shift), and
 utilization counts every placed cell over the core. R5 failed electrical and
 the bench (``r5_first_signoff.rst``). R6 failed electrical and clock pin
@@ -61,5 +69,15 @@ Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``b1_bench_mutants.rst``, ``p3_equalizer_sum.rst`` (P2, P3, S3),
 ``r0_route_trial.rst`` (R0 to R3), ``c1_clock_trees.rst``,
 ``r5_first_signoff.rst``, ``b2_bench_coverage.rst``, ``r6_signoff.rst`` (R6
-to R8). The placed layout is ``placement.png`` (P3), the routed one
-``routed.png`` (R8), and ``capture_view_r8.txt`` is R8's ADC capture view.
+to R8), ``c2_clock_leaves.rst`` (C2, R9), ``e1_eco_extraction.rst`` (T1) and
+``r10_closing.rst`` (R10). The placed layout is ``placement.png`` (P3), the
+routed one ``routed.png`` (R10), and ``capture_view_r10.txt`` is R10's ADC
+capture view.
+
+T1 ran commit 48850bd, whose loop filter differed from the frozen RTL, to
+GDS and sign-off. It failed clock pin slew at tt (173.4 ps), the record check,
+and electrical only on its pending row, which nothing failed any more. It
+showed that the ECO's check missed slow clock leaves
+(``e1_eco_extraction.rst``). R9 ran the frozen RTL at 212d2c3 to the views,
+whose clock script missed clk_core insertion and skew (3.734 and 0.906 ns),
+and its sign-off run was stopped (``c2_clock_leaves.rst``).

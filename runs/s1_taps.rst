@@ -17,7 +17,8 @@ The top therefore sets ``TAPS`` = 9. No tap count reaches 39,000: the
 2-parallel equalizer is 25,033 cells at 9 taps, and the flow maps adders as
 explicit prefix trees for the slow corner (``SYNTH_ARGS = -noabc``, ABC's
 area script, no adder map), which takes about 1.8 times the cells of an area
-mapping. Nothing was padded or cut to move the count. The gap stays listed as
-``cells_plan`` in ``signoff/pending``.
+mapping. Nothing was padded or cut to move the count. The planned size was
+later corrected to 72,000 cells at 9 taps, and the gap's pending row was
+removed.
 
 An earlier yosys total of 81,440 at 11 taps counted buffers and is not used.

@@ -42,16 +42,16 @@ pollux_prml,bench_short_words_checked,67
 pollux_prml,bench_tap_movement,3.6013
 pollux_prml,bench_taps,9
 pollux_prml,bench_words_checked,1040
-pollux_prml,cell_area_um2,454380
+pollux_prml,cell_area_um2,456470
 pollux_prml,core_area_um2,3.42514e+06
 pollux_prml,die_area_um2,3.50934e+06
-pollux_prml,excepted_endpoints,3884
+pollux_prml,excepted_endpoints,3972
 pollux_prml,exceptions,14
-pollux_prml,hold_slack_ns,0.046648
+pollux_prml,hold_slack_ns,0.045977
 pollux_prml,max_delays_ns,12.5
 pollux_prml,period_ns,12.5
-pollux_prml,power_mw,102.667
-pollux_prml,setup_slack_ns,0.45645
+pollux_prml,power_mw,102.74
+pollux_prml,setup_slack_ns,0.702521
 pollux_prml,synth_cells,73285
-pollux_prml,timed_endpoints,16971
-pollux_prml,wire_length_um,2.20654e+06
+pollux_prml,timed_endpoints,17015
+pollux_prml,wire_length_um,2.20451e+06
