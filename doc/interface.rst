@@ -207,6 +207,16 @@ The core copies the address, command and write data from the ring side's hold
 registers into its own flops when it sees the request, so nothing that the
 ring node does afterwards can change what lands.
 
+A read returns the value that the register holds in the clk_core cycle in
+which the core serves the request, the cycle after it copied the command. A
+later change of the register does not alter the data of a frame already
+answered. While the core is in reset (core_ready low when byte 2 is taken) a
+read is answered 0x82 and returns 0x0000. After a core reset ends, reads are
+answered 0x82 until the core has seen the request low and raised core_ready,
+and then return the reset values (LOOP_FREQ 0x55A9 until the first
+hand-over). A ring reset leaves the core's registers as they are, so the first
+read after it returns their current values.
+
 Register map
 ------------
 
@@ -226,6 +236,7 @@ address    name         access  reset       fields
 0x04       ADAPT_GAIN   RW      0x0082      [3:0] LMS_SHIFT, [7:4] REF_SHIFT
 0x05       NCO_STEP     RO                  u2.14 ADC samples per channel bit
 0x06       FRAME_COUNT  RO      0x0000      accepted marks, wraps
+0x07       LOOP_FREQ    RO      0x55A9      u2.14 loop integrator (release 1.1)
 0x10+k     TAP[k]       RW      0x4000 for  s2.14 tap accumulator, k = 0 to 14,
                                 k = 2,      k = 0 multiplies the newest sample
                                 else 0
@@ -252,6 +263,16 @@ Unused bits read 0 and ignore writes. Every other address answers 0x84.
   reads.
 * NCO_STEP reads about 0x55A0 at 4x DVD (1.338 samples per bit), 0x5663 at
   24x CD (1.350) and 0x3800 at 160 Mb/s (0.875).
+* LOOP_FREQ is the saturated loop integrator truncated to the step LSB, in
+  the format of NCO_STEP. It is the step without its proportional term: the
+  frequency that the loop has settled on. The frequency detector loads it at
+  each hand-over, and while LOCKED it moves only by the integral term, so
+  single reads do not scatter as NCO_STEP reads do. While the loop is locked,
+  LOOP_FREQ equals the mean of NCO_STEP reads to within their scatter. It
+  reads 0x0000 with the integrator at its lower clamp and 0xFFFF at its upper
+  clamp (2^28 - 1). A core reset sets it to 0x55A9, the reset step.
+* LOOP_FREQ exists from release 1.1. In release 1.0 address 0x07 is unmapped
+  and answers 0x84.
 
 The gains are shifts. The loop filter and the adaptation steps that they set
 are given in the specification.

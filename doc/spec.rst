@@ -304,6 +304,12 @@ saturated integrator truncated to the step LSB plus the proportional term,
 clamped to the u2.14 range. The reset gains are KP_SHIFT 8
 and KI_SHIFT 5.
 
+From release 1.1 the ring reads the integrator as the register LOOP_FREQ: the
+saturated integrator truncated to the step LSB (bits 27 to 12), which is the
+step without its proportional term. It reads 0x0000 and 0xFFFF at the two
+clamps. The value is taken in the core cycle that serves the read, as for
+every register, and needs no flop of its own.
+
 The interpolator is a cubic Lagrange filter through four ADC samples, with the
 fractional position quantized to 7 bits and the weights tabulated in units of
 2^-9 so that their sum is exact. It pops a pair from the FIFO only when it can

@@ -559,6 +559,11 @@ def loop_filter(integ, pe, kp_shift, ki_shift):
     return integ, min(max(step, 0), 0xFFFF)
 
 
+def loop_freq(integ):
+    """LOOP_FREQ register (release 1.1): the saturated integrator truncated to the step LSB."""
+    return integ >> 12
+
+
 # FRONT END AND DETECTOR SIMULATION
 
 class Result:
