@@ -200,35 +200,42 @@ $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/eco_limits.tcl \
 		flow/sram_bus_limits.awk)
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
-	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*
-	cp $(DB)/route.odb $(ECO_RUN)_0.odb
+# $(call eco_rounds,ORFS,RUN,LOGS,VIEWS,STEM): extraction, check and repair
+# rounds from RUN_0.odb until the check finds nothing; the shell variable
+# round then names the last one
+define eco_rounds
 	round=0; \
 	while true; do \
 		for rules in max min; do \
-			$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$${rules}_$$round \
-				ECO_IN=$(ECO_RUN)_$$round.odb ECO_RULES=$(ECO_RULES).$$rules.calibre \
-				ECO_SPEF=$(ECO_RUN)_$${round}_$$rules.spef || exit 1; \
+			$(1) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(5)_extract_$${rules}_$$round \
+				ECO_IN=$(2)_$$round.odb ECO_RULES=$(ECO_RULES).$$rules.calibre \
+				ECO_SPEF=$(2)_$${round}_$$rules.spef || exit 1; \
 		done; \
-		$(ORFS) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$$round \
-			ECO_IN=$(ECO_RUN)_$$round.odb ECO_SPEF=$(ECO_RUN)_$${round}_max.spef \
-			ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef ECO_COUNT=$(ECO_RUN)_$$round.count || exit 1; \
-		misses=$$(cat $(ECO_RUN)_$$round.count); \
+		$(1) VIEWS_DIR=$(4) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=$(5)_check_$$round \
+			ECO_IN=$(2)_$$round.odb ECO_SPEF=$(2)_$${round}_max.spef \
+			ECO_SPEF_MIN=$(2)_$${round}_min.spef ECO_COUNT=$(2)_$$round.count || exit 1; \
+		misses=$$(cat $(2)_$$round.count); \
 		echo "eco: $$misses misses after round $$round"; \
 		test "$$misses" -eq 0 && break; \
 		test $$round -lt $(ECO_ROUNDS) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
 		for attempt in 1 2 3 4; do \
-			listed=$$(cat $(ECO_RUN)_$$((round + 1)).reroute 2>/dev/null | wc -l); \
-			$(ORFS) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(ECO_VIEWS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
-				RUN_LOG_NAME_STEM=5_4_eco_$$((round + 1)) ECO_IN=$(ECO_RUN)_$$round.odb \
-				ECO_SPEF=$(ECO_RUN)_$${round}_max.spef ECO_SPEF_MIN=$(ECO_RUN)_$${round}_min.spef \
-				ECO_OUT=$(ECO_RUN)_$$((round + 1)).odb ECO_LOG=$(LOGS)/5_4_eco_$$((round + 1)).log \
-				ECO_REROUTE=$(ECO_RUN)_$$((round + 1)).reroute && break; \
-			test $$(cat $(ECO_RUN)_$$((round + 1)).reroute 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+			listed=$$(cat $(2)_$$((round + 1)).reroute 2>/dev/null | wc -l); \
+			$(1) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(4) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
+				RUN_LOG_NAME_STEM=$(5)_$$((round + 1)) ECO_IN=$(2)_$$round.odb \
+				ECO_SPEF=$(2)_$${round}_max.spef ECO_SPEF_MIN=$(2)_$${round}_min.spef \
+				ECO_OUT=$(2)_$$((round + 1)).odb ECO_LOG=$(3)/$(5)_$$((round + 1)).log \
+				ECO_REROUTE=$(2)_$$((round + 1)).reroute && break; \
+			test $$(cat $(2)_$$((round + 1)).reroute 2>/dev/null | wc -l) -gt $$listed || exit 1; \
 			test $$attempt -lt 4 || exit 1; \
 		done; \
 		round=$$((round + 1)); \
-	done; \
+	done
+endef
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
+	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*
+	cp $(DB)/route.odb $(ECO_RUN)_0.odb
+	$(call eco_rounds,$(ORFS),$(ECO_RUN),$(LOGS),$(ECO_VIEWS),5_4_eco); \
 	cp $(ECO_RUN)_$$round.odb $(RESULTS)/5_route.odb; \
 	cp $(ECO_RUN)_$$round.odb $(DB)/eco.odb
 	touch $@
@@ -357,9 +364,12 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 		fi; \
 	done
 
+include eco/loop_freq.mk
+
 # SIGN-OFF
-# The command judges the level and the project's own scripts cover the
-# targets that it does not measure. Every step runs, and the last line counts.
+# The command judges release 1.0 and the ECO on it, and the project's own
+# scripts cover the targets that it does not measure. Every step runs, and the
+# last line counts.
 SIGNOFF_OUT = build/signoff/pollux_prml
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -373,10 +383,20 @@ SIGNOFF_STEPS = \
 	"python3 scripts/check_floorplan.py $(DB)/place.odb" \
 	"$(MAKE) --no-print-directory loop-bench" \
 	"$(MAKE) --no-print-directory loop-bench-mutants"
+ECO1_SIGNOFF_OUT = build/signoff/pollux_prml_loop_freq
+ECO1_SIGNOFF_STEPS = \
+	"signoff run signoff/pollux_prml_loop_freq.toml -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	"python3 signoff/scan_shift.py $(ECO1_DB)/final.odb --work build/ownchecks/scan_shift_eco1" \
+	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_eco1" \
+	"python3 signoff/clock_report.py $(ECO1_DB)/final.odb --spef-ss $(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		--spef-ff $(ECO1_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(ECO1_HANDOFF)/pollux_prml_capture.rpt \
+		--log-dir build/ownchecks/clock_report_eco1" \
+	"python3 scripts/check_floorplan.py --routed $(ECO1_DB)/final.odb" \
+	"$(MAKE) --no-print-directory eco1-compare-views"
 
-signoff: views
+signoff: views eco1
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
 		if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
 	done; \
@@ -415,6 +435,9 @@ CI_FUNCTION_STEPS = \
 	"sh scripts/lint.sh" \
 	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function" \
 	"$(MAKE) --no-print-directory loop-bench"
+CI_ECO1_STEPS = \
+	"$(MAKE) --no-print-directory eco1-source" \
+	"signoff run signoff/pollux_prml_loop_freq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco1_function"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
@@ -432,11 +455,12 @@ endef
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
 	( $(call ci_group,function,$(CI_FUNCTION_STEPS)) ) > $(CI_LOG)/function.log 2>&1 & \
+	( $(call ci_group,eco1,$(CI_ECO1_STEPS)) ) > $(CI_LOG)/eco1.log 2>&1 & \
 	( $(call ci_group,flow,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOG)/flow.log; \
 	wait; \
-	cat $(CI_LOG)/function.log; \
+	cat $(CI_LOG)/function.log $(CI_LOG)/eco1.log; \
 	passed=0; failed=0; \
-	for group in function flow; do \
+	for group in function eco1 flow; do \
 		test -s $(CI_LOG)/$$group.count || { echo "=== group $$group left no count"; failed=$$((failed + 1)); continue; }; \
 		read group_passed group_failed < $(CI_LOG)/$$group.count; \
 		passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \

@@ -183,3 +183,91 @@ Bench runs are named by their ``+test=`` argument.
        continuous across words and syncs.
      - Every bench run checks each word against the channel bits that the
        bench wrote (``+test=dvd4x`` and ``+test=cd24x`` above all).
+
+ECO 1: LOOP_FREQ
+----------------
+
+The plan of release 1.1's change (the specification, the interface and the
+ECO plan in ``eco_loop_freq.rst``) was reviewed in the same way by a reviewer
+who had no part in it and read only those documents. Rows E1 to E9 are the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The documents did not say whether the integrator moves while LOCKED is
+       0, so a read after an ADC reset in mid-lock, after RUN goes 0 and 1
+       again or after a format write had no defined answer.
+     - moderate
+     - The interface now states that LOOP_FREQ holds while LOCKED is 0 and is
+       loaded at each hand-over. A hand-over load comes in a cycle in which
+       LOCKED is still 0, so it never meets an integral update.
+     - ``+test=loopfreq`` reads 0x55A9 until hand-over after each core reset
+       and reads across an ADC reset in mid-lock. A RUN toggle and a format
+       restart are not read by any run.
+   * - E2
+     - A read answered 0x81 across a core reset was taken to return 0x0000,
+       because every clk_core flop would be cleared after the acknowledge
+       was seen.
+     - none
+     - No change. ``response_data`` has no reset, so a frame whose answer was
+       in before the reset carries the served value.
+     - ``+test=resets`` resets the core in mid-traffic. A sweep of the reset
+       edge in 12.5 ns steps was not run.
+   * - E3
+     - Placing each buffer at the centre of its pins puts it halfway along the
+       0.7 mm route, leaving the integrator's own net long.
+     - moderate
+     - Each buffer starts on its integrator flop and each a21o and diode on
+       its ``response_data`` flop, and only then is fill cleared and the cell
+       legalized.
+     - The ECO run record lists each new cell's place.
+   * - E4
+     - A repair round that adds a cell, or fill counted as cells, breaks the
+       targets of 52 cells added and 0 removed.
+     - moderate
+     - The targets are maxima counted by sign-off from the two databases. A
+       miss means the ECO is planned again, never that a target is raised.
+     - ``[frozen]`` and the goals of the ECO's sign-off.
+   * - E5
+     - Nothing in the ECO's steps measures clock pin slew at tt.
+     - minor
+     - Sign-off measures it on its own extraction, as for release 1.0.
+     - The ECO's sign-off run (clocks).
+   * - E6
+     - Whole start nets are routed again, and the router can move wires of
+       nets that the ECO did not touch.
+     - moderate
+     - No change to the steps. The rerouted nets are counted by sign-off from
+       the two databases against a target of 78, and every path is timed
+       again on the new extraction.
+     - ``nets_rerouted`` goal, and timing in the ECO's sign-off run.
+   * - E7
+     - The plan named no bench change, so release 1.0's bench would either
+       fail on 0x07 or never read it.
+     - serious
+     - The bench patch adds runs that read 0x07 and moves the bench's
+       unmapped-address cases to 0x08.
+     - ``+test=loopfreq`` and ``+test=loopfreqclamp``, coverage and mutants
+       of the ECO's sign-off.
+   * - E8
+     - An a21o behind a hold mux would OR successive integrator values into
+       ``response_data``.
+     - minor
+     - None needed. ``response_data`` loads through a clock gate, so its D pin
+       carries the read value alone. The plan now says so.
+     - equiv in the ECO's sign-off run.
+   * - E9
+     - NCO_STEP had no reset value in the register map, so a read of 0x05
+       after a core reset could not be checked.
+     - minor
+     - The map gives 0x55A9, the same as LOOP_FREQ.
+     - ``+test=loopfreq`` reads LOOP_FREQ after power-up. A read of NCO_STEP
+       there is not checked.

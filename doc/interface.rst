@@ -234,7 +234,7 @@ address    name         access  reset       fields
                                             [4] SYNC_MISSED (sticky, W1C)
 0x03       LOOP_GAIN    RW      0x0058      [3:0] KP_SHIFT, [7:4] KI_SHIFT
 0x04       ADAPT_GAIN   RW      0x0082      [3:0] LMS_SHIFT, [7:4] REF_SHIFT
-0x05       NCO_STEP     RO                  u2.14 ADC samples per channel bit
+0x05       NCO_STEP     RO      0x55A9      u2.14 ADC samples per channel bit
 0x06       FRAME_COUNT  RO      0x0000      accepted marks, wraps
 0x07       LOOP_FREQ    RO      0x55A9      u2.14 loop integrator (release 1.1)
 0x10+k     TAP[k]       RW      0x4000 for  s2.14 tap accumulator, k = 0 to 14,
@@ -267,7 +267,9 @@ Unused bits read 0 and ignore writes. Every other address answers 0x84.
   the format of NCO_STEP. It is the step without its proportional term: the
   frequency that the loop has settled on. The frequency detector loads it at
   each hand-over, and while LOCKED it moves only by the integral term, so
-  single reads do not scatter as NCO_STEP reads do. While the loop is locked,
+  single reads do not scatter as NCO_STEP reads do. While LOCKED is 0 it
+  holds its value: before the first hand-over, with RUN at 0, after an unlock,
+  and after the restart that follows an ADC reset or a format change. While the loop is locked,
   LOOP_FREQ equals the mean of NCO_STEP reads to within their scatter. It
   reads 0x0000 with the integrator at its lower clamp and 0xFFFF at its upper
   clamp (2^28 - 1). A core reset sets it to 0x55A9, the reset step.

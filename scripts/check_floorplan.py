@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-USAGE = "usage: check_floorplan.py [--mutate NAME] DATABASE.odb | --list-mutations"
+USAGE = "usage: check_floorplan.py [--mutate NAME] [--routed] DATABASE.odb | --list-mutations"
 
 import os
 import re
@@ -154,9 +154,15 @@ def next_scan_inputs(net):
 def main():
     arguments = sys.argv[1:]
     mutation = None
-    if len(arguments) == 3 and arguments[0] == "--mutate":
+    if len(arguments) >= 3 and arguments[0] == "--mutate":
         mutation = arguments[1]
         arguments = arguments[2:]
+    # A routed database holds fill, and its utilization grew with the tree and
+    # repairs after placement, where the target applies. Fill is left out of it,
+    # and utilization is reported but judged only on a placed database.
+    routed = arguments[:1] == ["--routed"]
+    if routed:
+        arguments = arguments[1:]
     if len(arguments) != 1:
         print(USAGE)
         return 2
@@ -183,6 +189,8 @@ def main():
     cells = []
     for inst in block.getInsts():
         master = inst.getMaster()
+        if routed and re.match(r"sky130_fd_sc_hd__fill_\d+$", master.getName()):
+            continue
         if master.getType() == "BLOCK":
             macros.append(inst)
         else:
@@ -191,9 +199,13 @@ def main():
     core_area = core.dx() * core.dy()
     utilization = 100.0 * cell_area / core_area
     target = float(settings["TARGET_UTILIZATION"])
-    check(abs(utilization - target) <= TOLERANCE_PCT,
-          "utilization %.2f%% (cells, taps and macros over the core), target %.1f%% +- %.1f"
-          % (utilization, target, TOLERANCE_PCT))
+    if routed:
+        print("check_floorplan: NOT JUDGED utilization %.2f%% of the routed database, fill left out; the target of "
+              "%.1f%% +- %.1f applies at placement" % (utilization, target, TOLERANCE_PCT))
+    else:
+        check(abs(utilization - target) <= TOLERANCE_PCT,
+              "utilization %.2f%% (cells, taps and macros over the core), target %.1f%% +- %.1f"
+              % (utilization, target, TOLERANCE_PCT))
     ratio = die.dx() / die.dy()
     check(abs(ratio - 2.0) < 0.001, "outline %.2f x %.2f um, ratio %.4f" % (die.dx() / dbu, die.dy() / dbu, ratio))
     check(round(die.dx() / dbu, 2) == FROZEN_DIE_UM[0] and round(die.dy() / dbu, 2) == FROZEN_DIE_UM[1],
