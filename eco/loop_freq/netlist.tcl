@@ -111,7 +111,7 @@ foreach iterm [$mapped getITerms] {
 if {[llength $mapped_loads] != 4} {
     error "netlist.tcl: address_mapped has [llength $mapped_loads] loads, 4 expected"
 }
-set map_cell [new_cell sky130_fd_sc_hd__or2b_1 eco1_address_mapped \
+set map_cell [new_cell sky130_fd_sc_hd__or2b_1 eco1_map \
     [centroid [lmap iterm [concat $mapped_loads [$mapped getFirstOutput]] {pin_center $iterm}]]]
 set map_net [new_net eco1_address_mapped]
 foreach iterm $mapped_loads {
@@ -133,14 +133,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set address_loads [lmap net $address_bits {pin_center [$net getFirstOutput]}]
 set decode_location [centroid $address_loads]
 
-set high_zero [new_cell sky130_fd_sc_hd__nor4_1 eco1_loop_freq_high $decode_location]
+set high_zero [new_cell sky130_fd_sc_hd__nor4_1 eco1_decode_high $decode_location]
 set high_net [new_net eco1_loop_freq_high]
 foreach pin {A B C D} bit {4 5 6 7} {
     connect $high_zero $pin [lindex $address_bits $bit]
 }
 connect $high_zero Y $high_net
 
-set low_match [new_cell sky130_fd_sc_hd__and4b_1 eco1_loop_freq_low $decode_location]
+set low_match [new_cell sky130_fd_sc_hd__and4b_1 eco1_decode_low $decode_location]
 set low_net [new_net eco1_loop_freq_low]
 foreach pin {A_N B C D} bit {3 0 1 2} {
     connect $low_match $pin [lindex $address_bits $bit]
@@ -151,7 +151,7 @@ set responses {}
 for {set bit 0} {$bit < 16} {incr bit} {
     lappend responses [register [register_name u_cfg_regs/response_data $bit _DFF_P_]]
 }
-set hit [new_cell sky130_fd_sc_hd__and2_2 eco1_loop_freq_hit \
+set hit [new_cell sky130_fd_sc_hd__and2_2 eco1_decode_hit \
     [centroid [lmap inst $responses {pin_center [$inst findITerm D]}]]]
 set hit_net [new_net eco1_loop_freq_hit]
 connect $hit A $high_net
@@ -245,19 +245,48 @@ place_new $added
 # ROUTING
 # Every net with a new or moved pin is routed again from scratch
 route_again [dict values $touched]
+set channel [open $::env(ECO_NETS) w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
 
 # ANTENNAS
 # The flow's antenna repair would also act on start nets within its ratio margin, so
-# only the routed nets are judged, and each gate input of a net over the ratio gets
-# a diode beside it
+# only the routed nets are judged, and each gate input that the check reports over
+# the ratio gets a diode beside it
+proc violating_pins {name report} {
+    check_antennas -net $name -report_file $report
+    set pins {}
+    set pin ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return $pins
+}
+
 for {set pass 1} {$pass <= 3} {incr pass} {
     set nets {}
+    set pins {}
     dict for {name net} $touched {
-        if {[check_antennas -net $name] > 0} {
-            puts "netlist.tcl: $name breaks the antenna ratio, pass $pass"
-            lappend nets $net
+        if {[check_antennas -net $name] == 0} {
+            continue
+        }
+        set net_pins [violating_pins $name $::env(REPORTS_DIR)/eco1_antenna_net.log]
+        if {![llength $net_pins]} {
+            error "netlist.tcl: $name breaks the antenna ratio, but the report names no pin"
+        }
+        puts "netlist.tcl: $name breaks the antenna ratio at [join $net_pins {, }], pass $pass"
+        lappend nets $net
+        foreach pin $net_pins {
+            lappend pins $net $pin
         }
     }
     if {![llength $nets]} {
@@ -265,16 +294,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     global_route -start_incremental
     set diodes {}
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || [string match *diode* [$master getName]]} {
-                continue
-            }
-            set diode [new_cell sky130_fd_sc_hd__diode_2 eco1_antenna_[llength $::added] [pin_center $iterm]]
-            [$diode findITerm DIODE] connect $net
-            lappend diodes $diode
-        }
+    foreach {net pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set diode [new_cell sky130_fd_sc_hd__diode_2 eco1_antenna_[llength $::added] [pin_center $iterm]]
+        [$diode findITerm DIODE] connect $net
+        lappend diodes $diode
     }
     place_new $diodes
     route_again $nets
