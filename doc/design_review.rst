@@ -231,10 +231,12 @@ result.
      - The ECO run record lists each new cell's place.
    * - E4
      - A repair round that adds a cell, or fill counted as cells, breaks the
-       targets of 52 cells added and 0 removed.
+       targets on cells added and removed.
      - moderate
-     - The targets are maxima counted by sign-off from the two databases. A
-       miss means the ECO is planned again, never that a target is raised.
+     - The targets are maxima counted by sign-off from the two databases.
+       The plan allows one antenna diode for each start net that is routed
+       again with a new pin, since its new route can break the ratio. A miss
+       means the ECO is planned again, never that a target is raised.
      - ``[frozen]`` and the goals of the ECO's sign-off.
    * - E5
      - Nothing in the ECO's steps measures clock pin slew at tt.

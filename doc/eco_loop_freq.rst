@@ -61,15 +61,16 @@ Steps
 
 #. Load release 1.0's final database and its constraints.
 #. Add the cells and nets above. Each buffer starts on its integrator flop,
-   each a21o and diode on its ``response_data`` flop, the decode cells at the
-   centre of the address flops and the or2b at the centre of the map net's
-   pins.
+   each a21o and diode on its ``response_data`` flop, the nor4 and and4b at
+   the centre of the address flops, the and2 at the centre of the
+   ``response_data`` flops and the or2b at the centre of the map net's pins.
 #. Remove fill cells within 8 um and one row of each new cell, lock every
    other cell, and legalize the new cells. The run record gives each cell's
    distance from its start.
 #. Remove the wires of every net that gained or lost a pin and route them
-   again (global route incrementally, then detailed route). Repair antennas
-   if the check finds any.
+   again (global route incrementally, then detailed route). A routed net
+   over the antenna ratio gets a diode beside each gate input that the check
+   reports, and is routed again.
 #. Fill the gaps, then run the release's extraction, check and repair rounds:
    max-RC extraction at ss for slew, capacitance, fanout and clock leaves,
    min-RC at ff for hold, and antennas, until the check finds nothing.
@@ -87,7 +88,9 @@ follow from the patch.
 ==================  ======  ==============================================================
 figure              target  derivation
 ==================  ======  ==============================================================
-cells_added         52      1 or2b, 3 decode cells, 16 buffers, 16 a21o, 16 diodes
+cells_added         77      1 or2b, 3 decode cells, 16 buffers, 16 a21o, 16 diodes, and at
+                            most one antenna diode for each of the 25 start nets that
+                            gain a pin
 cells_removed       0       no start cell is removed
 nets_rerouted       78      36 new nets, and 42 start nets that gain or lose a pin: the
                             map net and the first-row decode, 8 address bits,

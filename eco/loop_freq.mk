@@ -94,6 +94,14 @@ $(PROJECT_DIR)/$(ECO1)/route.png: $(ECO1_STAMPS)/final.done flow/picture_routed.
 	klayout -b -r flow/picture_routed.py -rd gds=$(ECO1_DB)/final.gds -rd png=$@ > $(PROJECT_DIR)/$(ECO1)/picture_routed.log 2>&1
 	test -s $@
 
+# The ECO's cells marked on the routed layout around the change
+$(PROJECT_DIR)/$(ECO1)/change.png: $(ECO1_STAMPS)/final.done eco/loop_freq/picture.py eco/loop_freq/picture_cells.tcl
+	PICTURE_DB=$(ECO1_DB)/final.odb PICTURE_CELLS=$(ECO1)/cells.txt \
+		openroad -no_init -no_splash -exit eco/loop_freq/picture_cells.tcl > $(ECO1)/picture_change.log 2>&1
+	klayout -b -r eco/loop_freq/picture.py -rd gds=$(ECO1_DB)/final.gds -rd cells=$(ECO1)/cells.txt -rd png=$@ \
+		>> $(ECO1)/picture_change.log 2>&1
+	test -s $@
+
 # HAND-OFF VIEWS
 # Written by release 1.0's recipe from the ECO's database. Pins and their order
 # must not move, so the LEF and the pin-order tables are compared with release
@@ -128,4 +136,4 @@ eco1-compare-views-mutants:
 		fi; \
 	done
 
-eco1: eco1-synth eco1-views $(PROJECT_DIR)/$(ECO1)/route.png
+eco1: eco1-synth eco1-views $(PROJECT_DIR)/$(ECO1)/route.png $(PROJECT_DIR)/$(ECO1)/change.png

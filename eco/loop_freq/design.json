@@ -28,7 +28,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=dvd4x", "+test=cd24x", "+test=resets", "+test=syncfault", "+test=taps", "+test=loopstep",
                  "+test=detector", "+test=ring", "+test=testmode", "+test=lmsshift",
-                 "+test=loopfreq", "+test=loopfreqclamp"]
+                 "+test=loopfreq"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pollux_model.py",
