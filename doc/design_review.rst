@@ -233,10 +233,9 @@ result.
      - A repair round that adds a cell, or fill counted as cells, breaks the
        targets on cells added and removed.
      - moderate
-     - The targets are maxima counted by sign-off from the two databases.
-       The plan allows one antenna diode for each start net that is routed
-       again with a new pin, since its new route can break the ratio. A miss
-       means the ECO is planned again, never that a target is raised.
+     - The targets are maxima counted by sign-off from the two databases,
+       which leaves out fill and diodes. A miss means the ECO is planned
+       again, never that a target is raised.
      - ``[frozen]`` and the goals of the ECO's sign-off.
    * - E5
      - Nothing in the ECO's steps measures clock pin slew at tt.
@@ -247,10 +246,13 @@ result.
      - Whole start nets are routed again, and the router can move wires of
        nets that the ECO did not touch.
      - moderate
-     - No change to the steps. The rerouted nets are counted by sign-off from
-       the two databases against a target of 78, and every path is timed
-       again on the new extraction.
-     - ``nets_rerouted`` goal, and timing in the ECO's sign-off run.
+     - Open. Sign-off counts the rerouted nets from the two databases
+       against the target of 78 and reads 145: the router moved 62 nets that
+       the change does not touch, clock nets among them. Holding the other
+       wires FIXED was tried and is described in the ECO plan. Every path is
+       timed again on the new extraction, and timing, DRC and LVS pass.
+     - ``nets_rerouted`` goal, open in ``signoff/pending``; timing in the
+       ECO's sign-off run.
    * - E7
      - The plan named no bench change, so release 1.0's bench would either
        fail on 0x07 or never read it.

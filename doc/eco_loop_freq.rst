@@ -88,9 +88,8 @@ follow from the patch.
 ==================  ======  ==============================================================
 figure              target  derivation
 ==================  ======  ==============================================================
-cells_added         77      1 or2b, 3 decode cells, 16 buffers, 16 a21o, 16 diodes, and at
-                            most one antenna diode for each of the 25 start nets that
-                            gain a pin
+cells_added         36      1 or2b, 3 decode cells, 16 buffers and 16 a21o; sign-off does
+                            not count diodes
 cells_removed       0       no start cell is removed
 nets_rerouted       78      36 new nets, and 42 start nets that gain or lose a pin: the
                             map net and the first-row decode, 8 address bits,
@@ -98,10 +97,20 @@ nets_rerouted       78      36 new nets, and 42 start nets that gain or lose a p
 ==================  ======  ==============================================================
 
 The targets are maxima, and sign-off counts them by comparing the ECO's
-database with the start. Fill, tap and decap cells are not part of them. A
-repair round that adds a cell, or a router that moves a wire of another net,
+database with the start. Fill cells and diodes are not part of them. A repair
+round that adds a cell, or a router that moves a wire of another net,
 therefore misses a target, and the ECO is then planned again rather than the
 target raised.
+
+The detailed router does move other wires. To clear the spacing and short
+violations of the new routes (354 after its first pass) it rips up nets in
+the same routing windows, and in the trial runs it moved the wires of 62
+start nets that the change does not touch, clock nets among them, so
+``nets_rerouted`` read 145 against 78. That target stays open. Holding every
+other wire FIXED during the ECO's routing was tried: with only the wires
+across the new cells' sites left free the router finished without
+violations, but the antenna diode that the ECO then needed sat under FIXED
+wires, and the router dropped three of them.
 
 The margins of release 1.0 must hold on the ECO's database: setup in func at
 ss of at least +0.3 ns, positive hold at ff in both modes, and clock pin slew

@@ -13,16 +13,14 @@ gds = "build/eco/loop_freq/flow/db/final.gds"
 start = "build/flow/db/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Derived from the patch: one or2b in the ring node's map, three decode cells,
-# and a buffer, an a21o and a diode for each of the 16 read bits, 52 in all. Each
-# of the 25 start nets that gain a pin is routed again whole and may break the
-# antenna ratio at one gate input, which then gets a diode: 25 more at most. The
-# rerouted nets are the 36 new nets and the 42 start nets that gain or lose a pin:
-# the map net and the first-row decode, 8 command address bits, 16 integrator bits
-# and 16 read values.
+# Derived from the patch. Sign-off counts the 36 cells that are not diodes: one
+# or2b in the ring node's map, three decode cells, and a buffer and an a21o for
+# each of the 16 read bits. The rerouted nets are the 36 new nets and the 42
+# start nets that gain or lose a pin: the map net and the first-row decode,
+# 8 command address bits, 16 integrator bits and 16 read values.
 [[goal]]
 figure = "cells_added"
-max = 77
+max = 36
 
 [[goal]]
 figure = "cells_removed"
