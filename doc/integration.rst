@@ -27,6 +27,28 @@ R10 meets setup and hold in both modes at ss, tt and ff. Sign-off with its
 release bars (``--release``) on the same database also passed, 30 checks.
 The items that remain open are listed at the end.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 110593e) is ECO 1 on release 1.0's routed database. It
+adds the read-only register LOOP_FREQ at ring address 0x07 (*Pollux-PRML
+interface*, Register map), and nothing else changes at the ports. Sign-off's
+frozen check found its ports, pins, pin order, outline, clock tree and the
+place of every release 1.0 cell unchanged, and its LEF and both pin-order
+tables equal release 1.0's line for line. ``make signoff`` writes its
+hand-off views to ``build/eco/loop_freq/views/`` with the same scripts and
+checks as release 1.0's, so a chip that has integrated release 1.0 takes
+release 1.1 by swapping GDS, netlist, SPEF, Liberty and SDC.
+
+In run R11 the ECO's database gave setup slack of +0.701 ns in func at ss, hold
++0.049 ns in func and +0.046 ns in shift at ff, clock pin slew 124.9 ps at
+tt, clk_core insertion 3.291 ns and skew 0.474 ns at ss, and the same lane
+capture skews as release 1.0 to 1 ps. Sign-off's verdict on it is OPEN on one
+item, the ECO's own target on rerouted nets (145 against 78), which does not
+touch what the chip sees. Its capture view is
+``runs/capture_view_r11_eco.txt``. The figures in the rest of this note are
+release 1.0's, from R10; release 1.1's stand in the README's table.
+
 Outline and pins
 ----------------
 

@@ -34,6 +34,8 @@ B3     loop clamp and latency runs  d7f4951  function         --         --     
 T1     trial, loop filter changed   48850bd  GDS, sign-off    +0.477     0.000       +0.032      0         0      49.06% utilization
 R9     closing run, frozen RTL      212d2c3  GDS, views       --         --          --          0         --     --
 R10    closing run, release 1.0     d21d299  GDS, sign-off    +0.703     0.000       +0.046      0         0      49.15% utilization
+T2     ECO trials, held wires       d7f4951  ECO route        --         --          --          --        --     145 nets rerouted
+R11    release 1.1, ECO 1           d7f4951  GDS, sign-off    +0.701     0.000       +0.046      0         0      49.15% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -70,9 +72,18 @@ Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``r0_route_trial.rst`` (R0 to R3), ``c1_clock_trees.rst``,
 ``r5_first_signoff.rst``, ``b2_bench_coverage.rst``, ``r6_signoff.rst`` (R6
 to R8), ``c2_clock_leaves.rst`` (C2, R9), ``e1_eco_extraction.rst`` (T1) and
-``r10_closing.rst`` (R10). The placed layout is ``placement.png`` (P3), the
-routed one ``routed.png`` (R10), and ``capture_view_r10.txt`` is R10's ADC
-capture view.
+``r10_closing.rst`` (R10) and ``r11_release_1_1.rst`` (T2, R11). The placed
+layout is ``placement.png`` (P3), the routed one ``routed.png`` (release 1.1,
+R11), ``eco_loop_freq_change.png`` marks the ECO's cells, and
+``capture_view_r10.txt`` and ``capture_view_r11_eco.txt`` are the ADC capture
+views of R10 and of R11's ECO.
+
+R11 built release 1.0 again from an empty build directory and ECO 1 on it,
+with the frozen RTL plus ``eco/loop_freq/rtl.patch``; its row gives the ECO's
+figures. Release 1.0 passed sign-off again with R10's figures, and the ECO
+passed every check but its own target on rerouted nets (145 against 78). T2
+is the ECO's routing without and with the other wires held FIXED
+(``r11_release_1_1.rst``).
 
 T1 ran commit 48850bd, whose loop filter differed from the frozen RTL, to
 GDS and sign-off. It failed clock pin slew at tt (173.4 ps), the record check,

@@ -9,105 +9,125 @@ adapt to the disc, and sends 16-bit words of NRZI channel bits to the
 demodulator on the east edge. It is one flat block in sky130hd at 80 MHz with
 six SRAM macros, configured over the chip's register ring.
 
-![Routed layout](runs/routed.png)
+![Routed layout, release 1.1](runs/routed.png)
 
-The block is **signed off**. Run R10, `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit d21d299 whose build directory started empty, ended
-with `SIGNOFF PASS pollux_prml: 29 passed` (frozen, rebuilt, levels, faults
-and record not applicable), and the project's own checks in the same run
-passed: scan shift through all 8 chains, four-state, the clock report and the
-floorplan check (69 of 69), with the loop probe runs and their mutants.
-**Release 1.0 is commit d21d299**, tagged `v1.0`; `runs/r10_closing.rst`
-records the run.
+## Releases
 
-The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the notes for the chip team in `doc/integration.rst`,
-and the review findings in `doc/design_review.rst`. RTL is frozen at commit
-d7f4951, with the die outline at 2649.28 x 1324.64 um (core 2628.90 x
-1302.88 um); the floorplan check fails if a later synthesis moves the
-outline.
+| release | commit | what | database | verdict |
+|---|---|---|---|---|
+| 1.0 | d21d299 | the block as frozen, RTL at d7f4951 | `build/flow/db/final.odb` | SIGNOFF PASS in R10 and again in R11 |
+| 1.1 | 110593e | ECO 1 on release 1.0's routed database: LOOP_FREQ at ring address 0x07 | `build/eco/loop_freq/flow/db/final.odb` | SIGNOFF OPEN (one open goal) in R11 |
+
+Release 1.1 adds the read-only register LOOP_FREQ, the loop integrator
+truncated to the step LSB (`doc/interface.rst`, Register map). It was made as
+an ECO: release 1.0's RTL and flow scripts are unchanged, so make still builds
+release 1.0 first, and the change is a script on its routed database
+(`eco/loop_freq/netlist.tcl`) with the RTL and bench changes as patches in
+`eco/loop_freq/` that make applies to a copy under `build/eco/loop_freq/src`.
+The ECO plan, its targets and what it leaves open are in
+`doc/eco_loop_freq.rst`, and its review in `doc/design_review.rst` (rows E1
+to E9). No release tag is in the repository; releases are named by commit.
+
+Release 1.0 is signed off, in run R10 and again in R11. In R11,
+`signoff run signoff/pollux_prml.toml` ended with `SIGNOFF PASS pollux_prml:
+29 passed` (frozen, rebuilt, levels, faults and record not applicable), and
+the project's own checks in the same run passed: scan shift through all 8
+chains, four-state, the clock report, the floorplan check (69 of 69), and the
+loop probe runs with their mutants. R10 began as `make views` on a fresh clone
+of commit ced7c2c; two changes to the ECO stage (e96d77e and d21d299) were
+then pulled into the same checkout, the stages from the ECO onward were
+rebuilt, and `make signoff SIGNOFF_FLAGS=--record` ran at d21d299
+(`runs/r10_closing.rst`).
+
+Release 1.1 (commit 110593e) is not signed off. In R11,
+`signoff run signoff/pollux_prml_loop_freq.toml` ended with `SIGNOFF OPEN
+pollux_prml_loop_freq: 29 passed; open: goals` (rebuilt, levels, faults and
+record not applicable). The one open item is the ECO's own target on rerouted
+nets, 145 against 78, listed in `signoff/pending`. Every other check passed,
+equivalence with the patched RTL and the frozen items included, and the
+project's own checks on the ECO's database passed: scan shift through all 8
+chains, four-state on the patched RTL, the clock report, the floorplan check
+on the routed database (68 of 68, utilization reported only) and the views
+comparison.
 
 ## Targets and measured results
 
-Every figure comes from run R10, `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of commit d21d299 with an empty build directory, unless the row
-names another run. Runs are described in `runs/index.rst`. Sign-off figures
-come from `signoff run` on the routed database with extracted parasitics;
-figures that rest on the SRAMs' typical-only views are estimates.
+Every figure comes from run R11 (`runs/r11_release_1_1.rst`) unless the row
+names another run. R11 began as `make views` on a fresh clone of commit
+e33d807 with an empty build directory, which built release 1.0 from
+synthesis; commit 110593e was then pulled into the same checkout and
+`make signoff SIGNOFF_FLAGS=--record` ran with an empty HOME. The pull changed
+no input of a release 1.0 stage, and none ran again. Sign-off figures come
+from `signoff run` on the routed databases with extracted parasitics; figures
+that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | measured | run |
+| target | specification | release 1.0, R11 | release 1.1, R11 |
 |---|---|---|---|
-| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.703 ns WNS in func, 0 TNS (shift +4.994); at ff +4.672 | R10 |
-| hold, both modes | slack >= 0 | +0.048 ns func and +0.046 ns shift at ff | R10 |
-| throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s on the workload run | R10 |
-| timing loop | <= 13 core cycles | worst 12 per step change at 4x DVD and 24x CD, 10 at 159.84 Mb/s; 13 per sample as the model counts | B3 (`make loop-bench`), R10 |
-| final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | RTL, d7f4951 |
-| starting utilization | 48% | 48.26% (placed, before the tree) | R6 |
-| outline | 2:1, frozen at RTL freeze, 3,509,000 to 3,509,700 um2 | die 2649.28 x 1324.64 um, 3,509,342 um2 | R10 |
-| macro area | >= 1,194,000 um2 | 1,194,518 um2 | R10 |
-| planned size | 72,000 cells at TAPS = 9 (first estimated at 39,000) | 71,696 logic cells, 73,285 cells after synthesis | R10 |
-| coverage | 90% lines and branches | 99.66% lines, 99.6% branches | R10 |
-| bench mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | R10 |
-| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | insertion 3.288 ns, skew 0.471 ns at ss (sign-off's SPEF); 3.185 and 0.248 ns on the placement estimate after the tree | R10 |
-| clk_adc insertion | 1.0 to 2.0 ns at ss | 1.307 to 1.457 ns at the capture flops | R10 |
-| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 67 / 36 ps, 70 ps at ss; 23 / 12 ps, 24 ps at ff | R10 |
-| clock pin slew | <= 150 ps at tt | 124.9 ps | R10 |
-| slew, capacitance, fanout | Liberty and SDC limits | none over the limits at ss, tt or ff (electrical 19 of 19) | R10 |
-| static IR drop | < 3% per rail | 0.8 mV (0.04%), with 54.3 of 102.7 mW from the SRAMs' Liberty, estimate | R10 |
-| signal layers | met1 to met4 | routed on met1 to met4, 0 DRC, 0 antenna violations, LVS clean | R10 |
-| scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist | R10 |
-| four-state | no unknown control output after reset | none | R10 |
+| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.703 ns in func (shift +4.994); at ff +4.672, at tt +4.185 | +0.701 ns in func (shift +4.988); at ff +4.671, at tt +4.184 |
+| hold, both modes | slack >= 0 | +0.048 ns func, +0.046 ns shift at ff | +0.049 ns func, +0.046 ns shift at ff |
+| throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s on the workload run | 159.82 Mb/s |
+| timing loop | <= 13 core cycles | worst 12 per step change at 4x DVD and 24x CD, 10 at 159.84 Mb/s; 13 per sample as the model counts (`make loop-bench`) | the same RTL loop |
+| final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | 197 pairs |
+| starting utilization | 48% | 48.26% placed, before the tree (R6); 49.15% routed | placement of release 1.0 |
+| outline | 2:1, frozen at RTL freeze, 3,509,000 to 3,509,700 um2 | die 2649.28 x 1324.64 um, 3,509,342 um2 | unchanged (frozen check) |
+| macro area | >= 1,194,000 um2 | 1,194,518 um2 | 1,194,518 um2 |
+| planned size | 72,000 cells at TAPS = 9 (first estimated at 39,000) | 71,696 logic cells, 73,285 after synthesis | 71,717 logic cells, 73,317 after synthesis of the patched RTL |
+| coverage | 90% lines and branches | 99.66% lines, 99.6% branches | 100% lines, 100% branches |
+| bench mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | 3.288 ns and 0.471 ns at ss (sign-off's SPEF) | 3.291 ns and 0.474 ns |
+| clk_adc insertion | 1.0 to 2.0 ns at ss | 1.307 to 1.457 ns at the capture flops | 1.307 to 1.457 ns |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 67 / 36 ps, 70 ps at ss; 23 / 12 ps, 24 ps at ff | the same to 1 ps (`runs/capture_view_r11_eco.txt`) |
+| clock pin slew | <= 150 ps at tt | 124.9 ps | 124.9 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | none over the limits at ss, tt or ff (electrical 19 of 19) | the same |
+| static IR drop | < 3% per rail | 0.8 mV (0.04%), with 54.3 of 102.7 mW from the SRAMs' Liberty, estimate | 0.8 mV, 102.7 mW, estimate |
+| signal layers | met1 to met4 | met1 to met4, 0 DRC, 0 antenna violations, LVS clean | the same |
+| scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist | the same |
+| four-state | no unknown control output after reset | none | none, on the patched RTL |
+| LOOP_FREQ | integrator without the proportional term, 0x0000 and 0xFFFF at the clamps | (0x07 answered 0x84) | mean within 0.7 to 1.3 LSB of NCO_STEP's mean; 16 reads each at 0xFFFF and 0x0000 |
+| ECO cells | 36 added (diodes not counted), 0 removed | -- | 36 added, 0 removed, 0 moved |
+| ECO nets rerouted | 78, the nets that the patch touches | -- | **145, open** (62 other nets moved by the router) |
+| ECO views | LEF and pin orders unchanged | -- | equal to release 1.0's, line for line |
 
 ## Closed and open
 
-Closed in R10:
+Closed in R11:
 
-- **clk_core tree**: insertion 3.288 ns and skew 0.471 ns at ss with
-  sign-off's parasitics, against 3.700 and 0.809 ns in R8. Every leaf is balanced, not only each branch, and
-  a gated branch's group roots sit beside their gate
-  (`runs/c2_clock_leaves.rst`).
-- **Electrical**: the ECO judges each round on sign-off's extraction rules,
-  max-RC for slew, capacitance, fanout and clock leaf slew at ss and min-RC
-  for hold at ff, with SRAM output loads and antenna ratios, and repeats
-  until its check finds nothing (`runs/e1_eco_extraction.rst`).
-- **Planned size**: corrected to 72,000 cells at TAPS = 9, which the locked
-  limits now hold; the outline is a locked goal too.
-- **Loop filter at its clamps**: `+test=loopclamp` checks the NCO step every
-  cycle with the integrator driven into both clamps. It passes on the frozen
-  RTL. The RTL adds the unsaturated integrator sum where the specification's
-  model adds the saturated one, but the step's own clamp takes both to 0 or
-  0xFFFF whenever the integrator saturates, so the step is the same (a Yosys
-  equivalence check of the two versions proved all 236 points). The RTL
-  therefore stays as frozen; two broken loop filters make the run fail
-  (`make loop-bench-mutants`).
-- **Loop latency on the RTL**: `+test=latency` gives 12 cycles at worst per
-  step change at 4x DVD and 24x CD and 10 at 159.84 Mb/s, against 13.
-- **Hand-off views**: `make views` writes and checks GDS, LEF, netlist,
-  self-contained func and shift SDC, slow and fast SPEF and Liberty, the pin
-  orders and the capture view (`runs/capture_view_r10.txt`), as listed in
-  `doc/integration.rst`.
+- **LOOP_FREQ** (0x07): the integrator reads as the NCO step without its
+  proportional term. At 4x DVD, 24x CD and 160 Mb/s its mean lies within
+  0.7 to 1.3 LSB of the mean of 32 NCO_STEP reads, with a scatter of 0.17 to
+  0.47 LSB rms against 6.8 to 9.9 for NCO_STEP (`+test=loopfreq`).
+- **The integrator's clamps in the sign-off bench**: `+test=loopfreq` drives
+  the integrator from the ports to both clamps and reads 0xFFFF and 0x0000
+  16 times each, and sign-off's coverage now reaches both clamp branches. The
+  same run fails on release 1.0's RTL (`BENCH FAIL (601 errors)`, 0x07
+  answered 0x84).
+- **ECO on the routed database**: 36 cells that sign-off counts and 17
+  diodes, every start cell in place, ports, pins, pin order, outline and clock
+  tree unchanged; the ECO's netlist is proved equal to the patched RTL, and
+  the LEF and pin orders of its views equal release 1.0's.
+- **Review of the change**: nine findings, E1 to E9 in
+  `doc/design_review.rst`, with the register's behaviour while LOCKED is 0
+  and NCO_STEP's reset value added to the interface.
 
 Open and weak points:
 
-- Nothing that a sign-off check judges is open. `signoff run
-  signoff/pollux_prml.toml --release`, with its own output folder, on R10's
-  database gave `SIGNOFF PASS pollux_prml: 30 passed` (frozen, rebuilt,
-  levels and faults not applicable); the points below are weaknesses and
-  margins, not misses.
+- `nets_rerouted` of the ECO reads 145 against the 78 nets that the patch
+  touches: the detailed router moved the wires of 62 other nets, clock nets
+  among them, while it cleared the new routes' violations. It stands in
+  `signoff/pending`. Holding the other wires FIXED routed cleanly in a trial
+  but dropped three wires under the antenna diode that came after
+  (`runs/r11_release_1_1.rst`).
+- The lower clamp branch is reached by tap writes with the step held at 0;
+  the drive from the ports alone takes LOOP_FREQ to 0x0000 but never below
+  zero, and only coverage, not the bench, sees that the branch was taken.
 - The loop probe runs read inside the design, so they run outside the
-  sign-off bench, by `make loop-bench` in CI and in `make signoff`. They
-  count for neither coverage nor mutants, and the integrator's clamp branches
-  stay uncovered by the sign-off bench.
+  sign-off bench, by `make loop-bench` in CI and in `make signoff`.
 - Counted per sample as the model counts, the loop reaches its 13-cycle bound
   in 0.2% of samples at 4x DVD and 0.5% at 24x CD, with no margin.
-- In every ECO round of R10 the router lost a reset pin's access point
-  (DRT-1231) once, and the round's second attempt routed that net again. The
-  stage allows four attempts.
-- The ECO's antenna repair uses a 30% ratio margin and put 680 diodes in
-  during R10's first round.
-- The ECO judges slew at ss and hold at ff. At tt only the clock leaves are
-  held, by 0.20 ns at ss standing in for 150 ps; sign-off judges all three.
-- Hold at ff has +0.046 ns of margin, the least in shift mode.
+- Hold at ff has +0.046 ns of margin in both releases, the least in shift
+  mode.
+- Each ECO round of release 1.0 needed one DRT-1231 retry, and its antenna
+  repair put in 680 diodes during the first round.
 - Sign-off's IR figure feeds every met5 strap along its whole length; the
   specification's estimate for straps fed at their ends is 6.1 mV, and both
   rest on the SRAMs' typical-only power, so they are estimates.
@@ -115,27 +135,35 @@ Open and weak points:
   LEF abstract has been parsed but not read by a place-and-route tool.
 - An ADC reset needs clk_core running (`doc/interface.rst`).
 
-
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off and
-is configured in `signoff/pollux_prml.toml`, and OpenROAD with
+is configured in `signoff/pollux_prml.toml` (release 1.0) and
+`signoff/pollux_prml_loop_freq.toml` (release 1.1), and OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
-Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with
-sky130_fd_sc_hd and its SRAM macros (`$PDK_ROOT`).
+Icarus Verilog, KLayout, GNU patch, Python 3 with NumPy, and the sky130A PDK
+with sky130_fd_sc_hd and its SRAM macros (`$PDK_ROOT`).
 
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: lint, the function
-checks (lock, design, bench, coverage, mutants) and the loop probe runs
-beside the flow through global placement with its constraint and floorplan
-checks, the floorplan check's mutations, and `signoff run --early` on the
-placed database. It takes about 10 minutes on 15 cores.
+checks of both configurations (lock, design, bench, coverage, mutants) and
+the loop probe runs beside the flow through global placement with its
+constraint and floorplan checks, the floorplan check's mutations, and
+`signoff run --early` on the placed database. It took 13 min 45 s on 15 cores at the landing commit, with a sign-off run sharing the machine.
 
-To build and sign off the block from a fresh clone, with `build/` empty:
+To build and sign off both releases from a fresh clone, with `build/` empty:
 
-    make views      # RTL to GDS and the hand-off views, about an hour
-    make signoff    # the sign-off run and the project's own checks, about 45 minutes
+    make views      # release 1.0, RTL to GDS and its hand-off views
+    make signoff    # ECO 1 (release 1.1), its views, then sign-off of both
+
+On this machine (15 cores, `NUM_CORES` 8 and `ROUTE_CORES` 12 as the
+Makefile sets them), R11's `make views` took 2 h 8 min from an empty build
+directory, and its `make signoff` 1 h 22 min: the ECO, its views and both
+sign-off runs with the project's checks. Other jobs shared the machine
+during both, so an idle machine is somewhat faster. A clean checkout of
+e33d807, which holds only release 1.0, took 3 h 38 min for `make signoff`
+alone on the same kind of machine.
 
 | command | result |
 |---|---|
@@ -144,9 +172,11 @@ To build and sign off the block from a fresh clone, with `build/` empty:
 | `make scan-shift`, `make four-state` | a shift through every chain; no unknown control output after reset |
 | `make route`, `make eco` | routing, and the ECO rounds on the routed database until its check finds no miss |
 | `make final` | fill, GDS and `build/flow/route.png` |
-| `make views` | in `build/views/`: GDS, LEF, netlist, func and shift SDC, slow and fast SPEF and Liberty, west and east pin orders and the capture view, each checked |
-| `make signoff` | the whole sign-off run, then scan shift, four-state, clock figures with the capture view, the floorplan check and the loop probe runs with their mutants |
+| `make views` | release 1.0's hand-off views in `build/views/`: GDS, LEF, netlist, func and shift SDC, slow and fast SPEF and Liberty, west and east pin orders and the capture view, each checked |
+| `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database, GDS, the hand-off views in `build/eco/loop_freq/views/` with the LEF and pin orders compared to release 1.0's, and `build/eco/loop_freq/change.png` |
+| `make signoff` | sign-off of both releases, each followed by the project's own checks (scan shift, four-state, clock figures with the capture view, floorplan check; loop probe runs for release 1.0, the views comparison for release 1.1) |
 | `make loop-bench` | the loop clamp and loop latency runs, which read inside the design |
 | `python3 model/run_long.py long` | the model's long adapted read |
 
-Stages rebuild when the content of their inputs changes.
+Stages rebuild when the content of their inputs changes. To build the
+repository exactly as release 1.0 left it, check out commit d21d299.
