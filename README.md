@@ -150,7 +150,7 @@ The test command is `bash .ci/run`, which runs `make ci`: lint, the function
 checks of both configurations (lock, design, bench, coverage, mutants) and
 the loop probe runs beside the flow through global placement with its
 constraint and floorplan checks, the floorplan check's mutations, and
-`signoff run --early` on the placed database. It took 13 min 45 s on 15 cores at the landing commit, with a sign-off run sharing the machine.
+`signoff run --early` on the placed database. It took 10 min on 15 cores on a clean clone of commit a8671af.
 
 To build and sign off both releases from a fresh clone, with `build/` empty:
 
