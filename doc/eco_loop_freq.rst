@@ -110,7 +110,10 @@ start nets that the change does not touch, clock nets among them, so
 other wire FIXED during the ECO's routing was tried: with only the wires
 across the new cells' sites left free the router finished without
 violations, but the antenna diode that the ECO then needed sat under FIXED
-wires, and the router dropped three of them.
+wires, and the router dropped three of them. A second trial put the diode in
+while every wire was free and held them again before routing; the router
+then moved 20 nets beyond the 78: ten across the new sites, nine with patch
+rectangles, which the script cannot hold, and one held wire.
 
 The margins of release 1.0 must hold on the ECO's database: setup in func at
 ss of at least +0.3 ns, positive hold at ff in both modes, and clock pin slew

@@ -92,8 +92,17 @@ the 96 start nets whose wires cross the new cells' sites and the 2,660 wires
 with patch rectangles, which the script cannot rewrite: the router then
 finished in five passes without violations. But the antenna diode that the
 ECO needed afterwards sat under FIXED wires, and the router dropped the wires
-of three nets beside it, which would have left them open. The trial was not
-kept; handling antenna diodes before the wires are held is the next step.
+of three nets beside it, which would have left them open. A second trial,
+after R11, listed the antenna pins instead, set every wire ROUTED again, put
+the diode in, and held the wires once more with the 102 wires across the new
+sites, the diode's among them, left free. It finished without violations or
+dropped wires, and sign-off's frozen, goals, equiv, antenna and routing
+checks on it gave ``nets_rerouted`` 98: 20 nets moved beyond the 78 of the
+patch. Ten of them cross the new sites, nine carry patch rectangles that the
+script cannot hold (clk_ring and seven clk_core tree nets among them), and
+one, ``request_address[6]``, moved although its wire was held. Those
+scripts ran outside make and are not part of this commit; putting them into
+the ECO's make stage and deriving the target from the sites is the next step.
 
 Paths before and after
 ----------------------

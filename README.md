@@ -114,9 +114,10 @@ Open and weak points:
 - `nets_rerouted` of the ECO reads 145 against the 78 nets that the patch
   touches: the detailed router moved the wires of 62 other nets, clock nets
   among them, while it cleared the new routes' violations. It stands in
-  `signoff/pending`. Holding the other wires FIXED routed cleanly in a trial
-  but dropped three wires under the antenna diode that came after
-  (`runs/r11_release_1_1.rst`).
+  `signoff/pending`. A trial after R11 that held every other wire FIXED while
+  the ECO routed, and put the antenna diode in while the wires were free,
+  moved 20 other nets instead of 62 (98 against 78); it is not yet part of
+  the make stage (`runs/r11_release_1_1.rst`).
 - The lower clamp branch is reached by tap writes with the step held at 0;
   the drive from the ports alone takes LOOP_FREQ to 0x0000 but never below
   zero, and only coverage, not the bench, sees that the branch was taken.
