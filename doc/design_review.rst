@@ -226,9 +226,10 @@ result.
        0.7 mm route, leaving the integrator's own net long.
      - moderate
      - Each buffer starts on its integrator flop and each a21o and diode on
-       its ``response_data`` flop, and only then is fill cleared and the cell
-       legalized.
-     - The ECO run record lists each new cell's place.
+       its ``response_data`` flop, and then goes to the nearest free site
+       (covering only fill, with no unchanged wire on li1 or met1 over it).
+     - The ECO's netlist log gives each new cell's place and its distance
+       from its start; the farthest was 24.6 um in run R12.
    * - E4
      - A repair round that adds a cell, or fill counted as cells, breaks the
        targets on cells added and removed.

@@ -64,13 +64,20 @@ Steps
    each a21o and diode on its ``response_data`` flop, the nor4 and and4b at
    the centre of the address flops, the and2 at the centre of the
    ``response_data`` flops and the or2b at the centre of the map net's pins.
-#. Remove fill cells within 8 um and one row of each new cell, lock every
-   other cell, and legalize the new cells. The run record gives each cell's
-   distance from its start.
+#. Put each new cell on the nearest free site (``eco/loop_freq/sites.py``):
+   a row position that covers only fill and empty sites, where no wire of an
+   unchanged net runs on li1 or met1 within 0.17 um of the cell. Fill under
+   the new cells goes; every start cell stays where it is. The run's log
+   gives each cell's distance from its start.
 #. Remove the wires of every net that gained or lost a pin and route them
-   again (global route incrementally, then detailed route). A routed net
-   over the antenna ratio gets a diode beside each gate input that the check
-   reports, and is routed again.
+   again: global route incrementally, then detailed route with every other
+   wire held FIXED (``eco/loop_freq/wires.py`` sets each unchanged wire's
+   type to FIXED before the detailed route and back to ROUTED after it, and
+   stops if a wire's shape changes). Since no held wire crosses a new cell,
+   the router has room for the new pins without moving any of them.
+#. A routed net over the antenna ratio gets a diode beside each gate input
+   that the check reports, on a free site found the same way, and the held
+   route is run again, at most three times.
 #. Fill the gaps, then run the release's extraction, check and repair rounds:
    max-RC extraction at ss for slew, capacitance, fanout and clock leaves,
    min-RC at ff for hold, and antennas, until the check finds nothing.
@@ -102,18 +109,18 @@ round that adds a cell, or a router that moves a wire of another net,
 therefore misses a target, and the ECO is then planned again rather than the
 target raised.
 
-The detailed router does move other wires. To clear the spacing and short
-violations of the new routes (354 after its first pass) it rips up nets in
-the same routing windows, and in the trial runs it moved the wires of 62
+Holding the other wires is what makes ``nets_rerouted`` a target that the
+patch sets. With every wire free, the detailed router cleared the spacing
+and short violations of the new routes (354 after its first pass) by
+ripping up nets in the same routing windows, and moved the wires of 62
 start nets that the change does not touch, clock nets among them, so
-``nets_rerouted`` read 145 against 78. That target stays open. Holding every
-other wire FIXED during the ECO's routing was tried: with only the wires
-across the new cells' sites left free the router finished without
-violations, but the antenna diode that the ECO then needed sat under FIXED
-wires, and the router dropped three of them. A second trial put the diode in
-while every wire was free and held them again before routing; the router
-then moved 20 nets beyond the 78: ten across the new sites, nine with patch
-rectangles, which the script cannot hold, and one held wire.
+``nets_rerouted`` read 145 against 78 in run R11. A trial that held only the
+wires clear of the new cells still moved 20 other nets: ten that crossed
+the new cells' sites, nine whose patch rectangles the script could not yet
+read (they are now read from the wire's raw data), and one held wire. The
+free sites and the complete hold answer the first two; the last one is
+checked by sign-off's count, since the router's handling of a held wire is
+not under the project's control.
 
 The margins of release 1.0 must hold on the ECO's database: setup in func at
 ss of at least +0.3 ns, positive hold at ff in both modes, and clock pin slew

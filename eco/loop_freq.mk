@@ -15,6 +15,7 @@ ECO1_RESULTS = $(ECO1_BUILD)/orfs/results/sky130hd/pollux_prml/base
 ECO1_LOGS    = $(ECO1_BUILD)/orfs/logs/sky130hd/pollux_prml/base
 ECO1_RUN     = $(ECO1_RESULTS)/eco1
 ECO1_PATCHES = eco/loop_freq/rtl.patch eco/loop_freq/tb.patch
+ECO1_SCRIPTS = $(addprefix eco/loop_freq/,common.tcl netlist.tcl sites.py wires.py route.tcl antenna.tcl)
 ECO1_VIEWS   = $(ECO1_BUILD)/views/eco
 ECO1_SRAM_VIEWS = $(patsubst $(VIEWS)/%,$(ECO1_VIEWS)/%,$(SRAM_VIEWS))
 
@@ -63,15 +64,32 @@ $(ECO1_VIEWS)/%.lef: $(VIEWS)/%.lef
 	cp $< $@
 
 $(ECO1_STAMPS)/eco.hash: FORCE | $(STAMPS)/final.done
-	$(call eco1_hash,eco,$(STAMPS)/final.hash,eco/loop_freq/netlist.tcl flow/eco_extract.tcl flow/eco_check.tcl \
+	$(call eco1_hash,eco,$(STAMPS)/final.hash,$(ECO1_SCRIPTS) flow/eco_extract.tcl flow/eco_check.tcl \
 		flow/eco_electrical.tcl flow/eco_limits.tcl flow/sram_bus_limits.awk)
 
 # The copy's synthesis also writes the SRAM views that the flow reads from the ECO's build
 $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash $(STAMPS)/final.done $(ECO1_BUILD)/stamps/synth.done $(ECO1_SRAM_VIEWS)
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_DB)
-	$(ECO1_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/eco/loop_freq/netlist.tcl RUN_LOG_NAME_STEM=eco1_netlist \
-		ECO_START=$(DB)/final.odb ECO_OUT=$(ECO1_RUN)_0.odb ECO_NETS=$(ECO1_RESULTS)/eco1_netlist.nets
+	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/loop_freq/netlist.tcl RUN_LOG_NAME_STEM=eco1_netlist \
+		ECO_START=$(DB)/final.odb ECO_OUT=$(ECO1_RUN)_placed_1.odb ECO_NETS=$(ECO1_RUN)_netlist.nets
+	pass=1; \
+	while true; do \
+		openroad -python -no_splash -exit eco/loop_freq/wires.py fix $(ECO1_RUN)_placed_$$pass.odb \
+			$(ECO1_RUN)_fixed_$$pass.odb $(ECO1_RUN)_netlist.nets $(ECO1_RUN)_fixed_$$pass.nets || exit 1; \
+		$(ECO1_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/eco/loop_freq/route.tcl RUN_LOG_NAME_STEM=eco1_route_$$pass \
+			ECO_IN=$(ECO1_RUN)_fixed_$$pass.odb ECO_OUT=$(ECO1_RUN)_routed_$$pass.odb \
+			ECO_NETS=$(ECO1_RUN)_netlist.nets ECO_ANTENNA=$(ECO1_RUN)_antenna_$$pass.pins || exit 1; \
+		openroad -python -no_splash -exit eco/loop_freq/wires.py release $(ECO1_RUN)_routed_$$pass.odb \
+			$(ECO1_RUN)_released_$$pass.odb $(ECO1_RUN)_netlist.nets $(ECO1_RUN)_fixed_$$pass.nets || exit 1; \
+		test -s $(ECO1_RUN)_antenna_$$pass.pins || break; \
+		test $$pass -lt 3 || { echo "eco1: antenna misses remain after 3 passes"; exit 1; }; \
+		$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/loop_freq/antenna.tcl RUN_LOG_NAME_STEM=eco1_antenna_$$pass \
+			ECO_IN=$(ECO1_RUN)_released_$$pass.odb ECO_OUT=$(ECO1_RUN)_placed_$$((pass + 1)).odb \
+			ECO_NETS=$(ECO1_RUN)_netlist.nets ECO_ANTENNA=$(ECO1_RUN)_antenna_$$pass.pins || exit 1; \
+		pass=$$((pass + 1)); \
+	done; \
+	cp $(ECO1_RUN)_released_$$pass.odb $(ECO1_RUN)_0.odb
 	$(call eco_rounds,$(ECO1_ORFS),$(ECO1_RUN),$(ECO1_LOGS),$(ECO1_VIEWS),eco1); \
 	cp $(ECO1_RUN)_$$round.odb $(ECO1_RESULTS)/5_route.odb; \
 	cp $(ECO1_RUN)_$$round.odb $(ECO1_DB)/eco.odb

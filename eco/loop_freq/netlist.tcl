@@ -4,85 +4,14 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/eco/loop_freq/common.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
 global_route -start_incremental
-
-proc register {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "netlist.tcl: no register $name in the start database"
-    }
-    return $inst
-}
-
-proc register_name {base index suffix} {
-    return "$base\\\[$index\\\]\$$suffix"
-}
-
-# Integrator bits that reset to 1 carry the suffix of a set flop
-proc integral_register {bit} {
-    foreach suffix {_DFF_PN0_ _DFF_PN1_} {
-        set inst [[ord::get_db_block] findInst [register_name u_loop_filter/integral $bit $suffix]]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    error "netlist.tcl: no register u_loop_filter/integral\\\[$bit\\\] in the start database"
-}
-
-proc output_net {inst} {
-    return [[$inst findITerm Q] getNet]
-}
-
-proc pin_center {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc new_cell {master_name name location} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    lassign $location x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::added $inst
-    return $inst
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    dict set ::touched $name $net
-    return $net
-}
-
-proc touch {net} {
-    dict set ::touched [$net getName] $net
-}
-
-proc connect {inst pin net} {
-    [$inst findITerm $pin] connect $net
-    touch $net
-}
-
-proc centroid {locations} {
-    set sum_x 0
-    set sum_y 0
-    foreach location $locations {
-        lassign $location x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $locations]}] [expr {$sum_y / [llength $locations]}]]
-}
 
 set added {}
 set touched [dict create]
@@ -186,131 +115,15 @@ global_connect
 puts "netlist.tcl: [llength $added] cells added"
 
 # PLACEMENT
-# Fill gives way around each new cell, and every start cell stays LOCKED while the new
-# cells are legalized beside their pins
-proc place_new {cells} {
-    set block [ord::get_db_block]
-    set fill_masters $::env(FILL_CELLS)
-    set reach [expr {8 * [$block getDbUnitsPerMicron]}]
-    set row [[[lindex [$block getRows] 0] getSite] getHeight]
-    set windows [lmap inst $cells {
-        lassign [$inst getLocation] x y
-        list [expr {$x - $reach}] [expr {$y - $row}] [expr {$x + $reach}] [expr {$y + $row}]
-    }]
-    set removed 0
-    foreach fill [$block getInsts] {
-        if {[lsearch -exact $fill_masters [[$fill getMaster] getName]] < 0} {
-            continue
-        }
-        set box [$fill getBBox]
-        foreach area $windows {
-            lassign $area x_low y_low x_high y_high
-            if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-                odb::dbInst_destroy $fill
-                incr removed
-                break
-            }
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set micron [$block getDbUnitsPerMicron]
-    foreach inst $cells {
-        puts [format "netlist.tcl: %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
-            [expr {[lindex [$inst getLocation] 0] / double($micron)}] [expr {[lindex [$inst getLocation] 1] / double($micron)}]]
-    }
-    puts "netlist.tcl: $removed fill cells removed"
-}
-
-proc route_again {nets} {
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "netlist.tcl: [llength $nets] nets to route"
-}
-
-place_new $added
+# Each new cell goes to the nearest free site, where no unchanged wire crosses it
+place_on_sites $added $::env(ECO_OUT)
 
 # ROUTING
-# Every net with a new or moved pin is routed again from scratch
+# Every net with a new or moved pin is routed again from scratch. Its global route is
+# made here; the detailed route follows in route.tcl with every other wire held.
 route_again [dict values $touched]
 set channel [open $::env(ECO_NETS) w]
 puts $channel [join [dict keys $touched] "\n"]
 close $channel
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
-
-# ANTENNAS
-# The flow's antenna repair would also act on start nets within its ratio margin, so
-# only the routed nets are judged, and each gate input that the check reports over
-# the ratio gets a diode beside it
-proc violating_pins {name report} {
-    check_antennas -net $name -report_file $report
-    set pins {}
-    set pin ""
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        }
-        if {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
-            lappend pins $pin
-        }
-    }
-    close $channel
-    return $pins
-}
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set nets {}
-    set pins {}
-    dict for {name net} $touched {
-        if {[check_antennas -net $name] == 0} {
-            continue
-        }
-        set net_pins [violating_pins $name $::env(REPORTS_DIR)/eco1_antenna_net.log]
-        if {![llength $net_pins]} {
-            error "netlist.tcl: $name breaks the antenna ratio, but the report names no pin"
-        }
-        puts "netlist.tcl: $name breaks the antenna ratio at [join $net_pins {, }], pass $pass"
-        lappend nets $net
-        foreach pin $net_pins {
-            lappend pins $net $pin
-        }
-    }
-    if {![llength $nets]} {
-        break
-    }
-    global_route -start_incremental
-    set diodes {}
-    foreach {net pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        set diode [new_cell sky130_fd_sc_hd__diode_2 eco1_antenna_[llength $::added] [pin_center $iterm]]
-        [$diode findITerm DIODE] connect $net
-        lappend diodes $diode
-    }
-    place_new $diodes
-    route_again $nets
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
-}
-set remaining [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
-puts "netlist.tcl: [llength $added] cells added in all, $remaining nets over the antenna ratio"
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 write_db $::env(ECO_OUT)
