@@ -190,7 +190,9 @@ ECO 1: LOOP_FREQ
 The plan of release 1.1's change (the specification, the interface and the
 ECO plan in ``eco_loop_freq.rst``) was reviewed in the same way by a reviewer
 who had no part in it and read only those documents. Rows E1 to E9 are the
-result.
+result. The review read the plan as it stood in run R11; the free-site
+placement and the held wires that answer E6 came after it and were not
+reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +249,13 @@ result.
      - Whole start nets are routed again, and the router can move wires of
        nets that the ECO did not touch.
      - moderate
-     - Open. Sign-off counts the rerouted nets from the two databases
-       against the target of 78 and reads 145: the router moved 62 nets that
-       the change does not touch, clock nets among them. Holding the other
-       wires FIXED was tried and is described in the ECO plan. Every path is
-       timed again on the new extraction, and timing, DRC and LVS pass.
-     - ``nets_rerouted`` goal, open in ``signoff/pending``; timing in the
-       ECO's sign-off run.
+     - Each new cell goes to a free site that no unchanged li1 or met1 wire
+       crosses, and every unchanged wire is held FIXED while the changed nets
+       are routed (doc/eco_loop_freq.rst, Steps). With every wire free the
+       router had moved 62 other nets, clock nets among them (145 against
+       78 in R11).
+     - ``nets_rerouted`` goal of the ECO's sign-off: 78 against 78 in trial
+       T3 and in run R12.
    * - E7
      - The plan named no bench change, so release 1.0's bench would either
        fail on 0x07 or never read it.

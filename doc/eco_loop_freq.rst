@@ -120,7 +120,11 @@ the new cells' sites, nine whose patch rectangles the script could not yet
 read (they are now read from the wire's raw data), and one held wire. The
 free sites and the complete hold answer the first two; the last one is
 checked by sign-off's count, since the router's handling of a held wire is
-not under the project's control.
+not under the project's control. With both in the make stage, trial T3
+(commit 513de90, on the working build's release 1.0 database) and run R12
+gave ``nets_rerouted`` 78: only the nets that the patch touches were routed
+again, no antenna diode was needed beyond the 16 planned, and 59 fill cells
+gave way.
 
 The margins of release 1.0 must hold on the ECO's database: setup in func at
 ss of at least +0.3 ns, positive hold at ff in both modes, and clock pin slew

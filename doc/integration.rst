@@ -30,7 +30,7 @@ The items that remain open are listed at the end.
 Release 1.1
 -----------
 
-Release 1.1 (commit 110593e) is ECO 1 on release 1.0's routed database. It
+Release 1.1 (commit 513de90) is ECO 1 on release 1.0's routed database. It
 adds the read-only register LOOP_FREQ at ring address 0x07 (*Pollux-PRML
 interface*, Register map), and nothing else changes at the ports. Sign-off's
 frozen check found its ports, pins, pin order, outline, clock tree and the
@@ -40,14 +40,13 @@ hand-off views to ``build/eco/loop_freq/views/`` with the same scripts and
 checks as release 1.0's, so a chip that has integrated release 1.0 takes
 release 1.1 by swapping GDS, netlist, SPEF, Liberty and SDC.
 
-In run R11 the ECO's database gave setup slack of +0.701 ns in func at ss, hold
-+0.049 ns in func and +0.046 ns in shift at ff, clock pin slew 124.9 ps at
-tt, clk_core insertion 3.291 ns and skew 0.474 ns at ss, and the same lane
-capture skews as release 1.0 to 1 ps. Sign-off's verdict on it is OPEN on one
-item, the ECO's own target on rerouted nets (145 against 78), which does not
-touch what the chip sees. Its capture view is
-``runs/capture_view_r11_eco.txt``. The figures in the rest of this note are
-release 1.0's, from R10; release 1.1's stand in the README's table.
+In run R12 the ECO's database gave setup slack of +0.702 ns in func at ss, hold
++0.048 ns in func and +0.046 ns in shift at ff, clock pin slew 124.9 ps at
+tt, clk_core insertion 3.296 ns and skew 0.478 ns at ss, and the same lane
+capture skews as release 1.0 to 1 ps, and sign-off's verdict on it is PASS.
+Its capture view is ``runs/capture_view_r12_eco.txt``. The figures in the
+rest of this note are release 1.0's, from R10; release 1.1's stand in the
+README's table.
 
 Outline and pins
 ----------------

@@ -29,13 +29,15 @@ B2     bench coverage and mutants   d7f4951  function         --         --     
 R6     sign-off, diodes before      46b4a19  GDS, sign-off    +0.452     0.000       +0.047      0         0      49.09% utilization
 R7     R6 with ECO, split leaves    d9211df  GDS, sign-off    +0.444     0.000       +0.047      0         0      49.09% utilization
 R8     R6 with two ECO rounds       05d681a  GDS, sign-off    +0.456     0.000       +0.047      0         0      49.09% utilization
-C2     tree per leaf, on R8's place d7f4951  clock tree       --         --          --          --        --     --
+C2     tree per leaf, R8's place    d7f4951  clock tree       --         --          --          --        --     --
 B3     loop clamp and latency runs  d7f4951  function         --         --          --          --        --     --
 T1     trial, loop filter changed   48850bd  GDS, sign-off    +0.477     0.000       +0.032      0         0      49.06% utilization
 R9     closing run, frozen RTL      212d2c3  GDS, views       --         --          --          0         --     --
 R10    closing run, release 1.0     d21d299  GDS, sign-off    +0.703     0.000       +0.046      0         0      49.15% utilization
 T2     ECO trials, held wires       d7f4951  ECO route        --         --          --          --        --     145 nets rerouted
 R11    release 1.1, ECO 1           d7f4951  GDS, sign-off    +0.701     0.000       +0.046      0         0      49.15% utilization
+T3     ECO, free sites, held wires  d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      78 nets rerouted
+R12    release 1.1, one command     d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      49.15% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -60,7 +62,7 @@ step change at 4x DVD and 24x CD and 10 at 159.84 Mb/s, and the model's 13 when
 counted per sample; its ``+test=loopclamp`` checks the NCO step with the
 integrator at both clamps (specification, section Loop filter and NCO).
 
-The figures of R5 to R8, T1 and R10 are sign-off's, with extracted parasitics: WNS is
+The figures of R5 to R8, T1, R10 to R12 and T3 are sign-off's, with extracted parasitics: WNS is
 setup in func at ss, hold the least of both modes at ff (shift), and
 utilization counts every placed cell over the core. R5 failed electrical and
 the bench (``r5_first_signoff.rst``). R6 failed electrical and clock pin
@@ -72,11 +74,13 @@ Records: ``s1_taps.rst`` (S1, S2), ``m1_lms_atoms.rst``, ``p1_placement.rst``,
 ``r0_route_trial.rst`` (R0 to R3), ``c1_clock_trees.rst``,
 ``r5_first_signoff.rst``, ``b2_bench_coverage.rst``, ``r6_signoff.rst`` (R6
 to R8), ``c2_clock_leaves.rst`` (C2, R9), ``e1_eco_extraction.rst`` (T1) and
-``r10_closing.rst`` (R10) and ``r11_release_1_1.rst`` (T2, R11). The placed
-layout is ``placement.png`` (P3), the routed one ``routed.png`` (release 1.1,
-R11), ``eco_loop_freq_change.png`` marks the ECO's cells, and
-``capture_view_r10.txt`` and ``capture_view_r11_eco.txt`` are the ADC capture
-views of R10 and of R11's ECO.
+``r10_closing.rst`` (R10), ``r11_release_1_1.rst`` (T2, R11) and
+``r12_release_1_1.rst`` (T3, R12). The placed layout is ``placement.png``
+(P3), the routed one ``routed.png`` (release 1.1, R12),
+``eco_loop_freq_change.png`` marks the ECO's cells (R12), and
+``capture_view_r10.txt``, ``capture_view_r11_eco.txt`` and
+``capture_view_r12_eco.txt`` are the ADC capture views of R10 and of R11's
+and R12's ECO.
 
 R11 built release 1.0 again from an empty build directory and ECO 1 on it,
 with the frozen RTL plus ``eco/loop_freq/rtl.patch``; its row gives the ECO's
@@ -84,6 +88,15 @@ figures. Release 1.0 passed sign-off again with R10's figures, and the ECO
 passed every check but its own target on rerouted nets (145 against 78). T2
 is the ECO's routing without and with the other wires held FIXED
 (``r11_release_1_1.rst``).
+
+T3 and R12 run the ECO as commit 513de90 makes it: each new cell on the
+nearest free site, and every other wire held FIXED while the 78 changed nets
+are routed. T3 ran ``make eco1`` on the working build's release 1.0 database
+and signed it off (SIGNOFF PASS, 31 passed, with ``nets_rerouted`` 78). R12
+is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 513de90 with an
+empty build directory and HOME, in 3 h 0 min: release 1.0 SIGNOFF PASS
+(29 passed) and release 1.1 SIGNOFF PASS (30 passed), with all 13 steps of
+``make signoff`` passing (``r12_release_1_1.rst``).
 
 T1 ran commit 48850bd, whose loop filter differed from the frozen RTL, to
 GDS and sign-off. It failed clock pin slew at tt (173.4 ps), the record check,

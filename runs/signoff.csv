@@ -115,16 +115,16 @@ pollux_prml_loop_freq,bench_short_words_checked,67
 pollux_prml_loop_freq,bench_tap_movement,3.6013
 pollux_prml_loop_freq,bench_taps,9
 pollux_prml_loop_freq,bench_words_checked,1040
-pollux_prml_loop_freq,cell_area_um2,456744
+pollux_prml_loop_freq,cell_area_um2,456742
 pollux_prml_loop_freq,core_area_um2,3.42514e+06
 pollux_prml_loop_freq,die_area_um2,3.50934e+06
 pollux_prml_loop_freq,excepted_endpoints,3972
 pollux_prml_loop_freq,exceptions,14
-pollux_prml_loop_freq,hold_slack_ns,0.045977
+pollux_prml_loop_freq,hold_slack_ns,0.045975
 pollux_prml_loop_freq,max_delays_ns,12.5
 pollux_prml_loop_freq,period_ns,12.5
-pollux_prml_loop_freq,power_mw,102.748
-pollux_prml_loop_freq,setup_slack_ns,0.70098
+pollux_prml_loop_freq,power_mw,102.749
+pollux_prml_loop_freq,setup_slack_ns,0.702482
 pollux_prml_loop_freq,synth_cells,73317
 pollux_prml_loop_freq,timed_endpoints,17015
-pollux_prml_loop_freq,wire_length_um,2.216e+06
+pollux_prml_loop_freq,wire_length_um,2.21644e+06

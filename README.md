@@ -15,8 +15,8 @@ six SRAM macros, configured over the chip's register ring.
 
 | release | commit | what | database | verdict |
 |---|---|---|---|---|
-| 1.0 | d21d299 | the block as frozen, RTL at d7f4951 | `build/flow/db/final.odb` | SIGNOFF PASS in R10 and again in R11 |
-| 1.1 | 110593e | ECO 1 on release 1.0's routed database: LOOP_FREQ at ring address 0x07 | `build/eco/loop_freq/flow/db/final.odb` | SIGNOFF OPEN (one open goal) in R11 |
+| 1.0 | d21d299 | the block as frozen, RTL at d7f4951 | `build/flow/db/final.odb` | SIGNOFF PASS in R10, R11 and R12 |
+| 1.1 | 513de90 | ECO 1 on release 1.0's routed database: LOOP_FREQ at ring address 0x07 | `build/eco/loop_freq/flow/db/final.odb` | SIGNOFF PASS in R12 |
 
 Release 1.1 adds the read-only register LOOP_FREQ, the loop integrator
 truncated to the step LSB (`doc/interface.rst`, Register map). It was made as
@@ -28,43 +28,46 @@ The ECO plan, its targets and what it leaves open are in
 `doc/eco_loop_freq.rst`, and its review in `doc/design_review.rst` (rows E1
 to E9). No release tag is in the repository; releases are named by commit.
 
-Release 1.0 is signed off, in run R10 and again in R11. In R11,
-`signoff run signoff/pollux_prml.toml` ended with `SIGNOFF PASS pollux_prml:
-29 passed` (frozen, rebuilt, levels, faults and record not applicable), and
-the project's own checks in the same run passed: scan shift through all 8
-chains, four-state, the clock report, the floorplan check (69 of 69), and the
-loop probe runs with their mutants. R10 began as `make views` on a fresh clone
-of commit ced7c2c; two changes to the ECO stage (e96d77e and d21d299) were
-then pulled into the same checkout, the stages from the ECO onward were
-rebuilt, and `make signoff SIGNOFF_FLAGS=--record` ran at d21d299
-(`runs/r10_closing.rst`).
+Both releases are signed off by one command. Run R12 was
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 513de90 with
+an empty build directory and an empty HOME (`runs/r12_release_1_1.rst`). It
+built release 1.0 from synthesis and ECO 1 on its routed database, and ended:
 
-Release 1.1 (commit 110593e) is not signed off. In R11,
-`signoff run signoff/pollux_prml_loop_freq.toml` ended with `SIGNOFF OPEN
-pollux_prml_loop_freq: 29 passed; open: goals` (rebuilt, levels, faults and
-record not applicable). The one open item is the ECO's own target on rerouted
-nets, 145 against 78, listed in `signoff/pending`. Every other check passed,
-equivalence with the patched RTL and the frozen items included, and the
-project's own checks on the ECO's database passed: scan shift through all 8
-chains, four-state on the patched RTL, the clock report, the floorplan check
-on the routed database (68 of 68, utilization reported only) and the views
-comparison.
+- `signoff run signoff/pollux_prml.toml`: `SIGNOFF PASS pollux_prml: 29
+  passed` (frozen, rebuilt, levels, faults and record not applicable);
+- `signoff run signoff/pollux_prml_loop_freq.toml`: `SIGNOFF PASS
+  pollux_prml_loop_freq: 30 passed` (rebuilt, levels, faults and record not
+  applicable);
+- every project step passed, 13 of 13: for release 1.0 scan shift through
+  all 8 chains, four-state, the clock report, the floorplan check (69 of 69)
+  and the loop probe runs with their mutants; for release 1.1 scan shift,
+  four-state on the patched RTL, the clock report, the floorplan check on
+  the routed database (68 of 68, utilization reported only) and the views
+  comparison.
+
+`record` was not applicable in either configuration because the run wrote
+`runs/signoff.csv`; release 1.0's rows did not change. Release 1.0 was signed
+off before in R10 (`runs/r10_closing.rst`), which began as `make views` on a
+fresh clone of commit ced7c2c; two changes to the ECO stage (e96d77e and
+d21d299) were then pulled into the same checkout, the stages from the ECO
+onward were rebuilt, and `make signoff SIGNOFF_FLAGS=--record` ran at
+d21d299. In R11 (commit 110593e) the ECO missed its own target on rerouted
+nets, 145 against 78, because the detailed router moved the wires of 62
+other nets; since 513de90 the new cells go to free sites and every other
+wire is held while the changed nets are routed, and R12 reads 78.
 
 ## Targets and measured results
 
-Every figure comes from run R11 (`runs/r11_release_1_1.rst`) unless the row
-names another run. R11 began as `make views` on a fresh clone of commit
-e33d807 with an empty build directory, which built release 1.0 from
-synthesis; commit 110593e was then pulled into the same checkout and
-`make signoff SIGNOFF_FLAGS=--record` ran with an empty HOME. The pull changed
-no input of a release 1.0 stage, and none ran again. Sign-off figures come
-from `signoff run` on the routed databases with extracted parasitics; figures
-that rest on the SRAMs' typical-only views are estimates.
+Every figure comes from run R12 (`runs/r12_release_1_1.rst`, commit 513de90)
+unless the row names another run: one `make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone with an empty build directory and HOME. Sign-off figures
+come from `signoff run` on the routed databases with extracted parasitics;
+figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.0, R11 | release 1.1, R11 |
+| target | specification | release 1.0, R12 | release 1.1, R12 |
 |---|---|---|---|
-| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.703 ns in func (shift +4.994); at ff +4.672, at tt +4.185 | +0.701 ns in func (shift +4.988); at ff +4.671, at tt +4.184 |
-| hold, both modes | slack >= 0 | +0.048 ns func, +0.046 ns shift at ff | +0.049 ns func, +0.046 ns shift at ff |
+| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.703 ns in func (shift +4.994); at ff +4.672, at tt +4.185 | +0.702 ns in func (shift +4.988); at ff +4.672, at tt +4.185 |
+| hold, both modes | slack >= 0 | +0.048 ns func, +0.046 ns shift at ff | +0.048 ns func, +0.046 ns shift at ff |
 | throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s on the workload run | 159.82 Mb/s |
 | timing loop | <= 13 core cycles | worst 12 per step change at 4x DVD and 24x CD, 10 at 159.84 Mb/s; 13 per sample as the model counts (`make loop-bench`) | the same RTL loop |
 | final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | 197 pairs |
@@ -74,9 +77,9 @@ that rest on the SRAMs' typical-only views are estimates.
 | planned size | 72,000 cells at TAPS = 9 (first estimated at 39,000) | 71,696 logic cells, 73,285 after synthesis | 71,717 logic cells, 73,317 after synthesis of the patched RTL |
 | coverage | 90% lines and branches | 99.66% lines, 99.6% branches | 100% lines, 100% branches |
 | bench mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | 3.288 ns and 0.471 ns at ss (sign-off's SPEF) | 3.291 ns and 0.474 ns |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | 3.288 ns and 0.471 ns at ss (sign-off's SPEF) | 3.296 ns and 0.478 ns |
 | clk_adc insertion | 1.0 to 2.0 ns at ss | 1.307 to 1.457 ns at the capture flops | 1.307 to 1.457 ns |
-| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 67 / 36 ps, 70 ps at ss; 23 / 12 ps, 24 ps at ff | the same to 1 ps (`runs/capture_view_r11_eco.txt`) |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 67 / 36 ps, 70 ps at ss; 23 / 12 ps, 24 ps at ff | the same to 1 ps (`runs/capture_view_r12_eco.txt`) |
 | clock pin slew | <= 150 ps at tt | 124.9 ps | 124.9 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over the limits at ss, tt or ff (electrical 19 of 19) | the same |
 | static IR drop | < 3% per rail | 0.8 mV (0.04%), with 54.3 of 102.7 mW from the SRAMs' Liberty, estimate | 0.8 mV, 102.7 mW, estimate |
@@ -84,13 +87,13 @@ that rest on the SRAMs' typical-only views are estimates.
 | scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist | the same |
 | four-state | no unknown control output after reset | none | none, on the patched RTL |
 | LOOP_FREQ | integrator without the proportional term, 0x0000 and 0xFFFF at the clamps | (0x07 answered 0x84) | mean within 0.7 to 1.3 LSB of NCO_STEP's mean; 16 reads each at 0xFFFF and 0x0000 |
-| ECO cells | 36 added (diodes not counted), 0 removed | -- | 36 added, 0 removed, 0 moved |
-| ECO nets rerouted | 78, the nets that the patch touches | -- | **145, open** (62 other nets moved by the router) |
+| ECO cells | 36 added (diodes not counted), 0 removed | -- | 36 added, 0 removed, 0 moved; 16 diodes |
+| ECO nets rerouted | 78, the nets that the patch touches | -- | 78 (R11: 145, before the other wires were held) |
 | ECO views | LEF and pin orders unchanged | -- | equal to release 1.0's, line for line |
 
 ## Closed and open
 
-Closed in R11:
+Closed in R11 and R12:
 
 - **LOOP_FREQ** (0x07): the integrator reads as the NCO step without its
   proportional term. At 4x DVD, 24x CD and 160 Mb/s its mean lies within
@@ -100,24 +103,28 @@ Closed in R11:
   the integrator from the ports to both clamps and reads 0xFFFF and 0x0000
   16 times each, and sign-off's coverage now reaches both clamp branches. The
   same run fails on release 1.0's RTL (`BENCH FAIL (601 errors)`, 0x07
-  answered 0x84).
-- **ECO on the routed database**: 36 cells that sign-off counts and 17
+  answered 0x84; R11).
+- **ECO on the routed database**: 36 cells that sign-off counts and 16
   diodes, every start cell in place, ports, pins, pin order, outline and clock
   tree unchanged; the ECO's netlist is proved equal to the patched RTL, and
   the LEF and pin orders of its views equal release 1.0's.
+- **Rerouted nets** (R12): each new cell sits on the nearest free site
+  (`eco/loop_freq/sites.py`), where no unchanged li1 or met1 wire crosses it,
+  and the 74,664 other wires are held FIXED while the 78 changed nets are
+  routed (`eco/loop_freq/wires.py`). Sign-off counts 78 rerouted nets against
+  the target of 78.
 - **Review of the change**: nine findings, E1 to E9 in
   `doc/design_review.rst`, with the register's behaviour while LOCKED is 0
   and NCO_STEP's reset value added to the interface.
 
 Open and weak points:
 
-- `nets_rerouted` of the ECO reads 145 against the 78 nets that the patch
-  touches: the detailed router moved the wires of 62 other nets, clock nets
-  among them, while it cleared the new routes' violations. It stands in
-  `signoff/pending`. A trial after R11 that held every other wire FIXED while
-  the ECO routed, and put the antenna diode in while the wires were free,
-  moved 20 other nets instead of 62 (98 against 78); it is not yet part of
-  the make stage (`runs/r11_release_1_1.rst`).
+- The ECO's own scripts do not check that the router left every held wire
+  alone; sign-off's count of rerouted nets is what shows it (a held wire was
+  moved once in a trial after R11, before every wire was held).
+- The free sites put the new cells a median of 9.4 um and at most 24.6 um
+  from where the script wants them; the worst path through the new read
+  mux has +2.286 ns at ss (R11: +2.518).
 - The lower clamp branch is reached by tap writes with the step held at 0;
   the drive from the ports alone takes LOOP_FREQ to 0x0000 but never below
   zero, and only coverage, not the bench, sees that the branch was taken.
@@ -151,20 +158,21 @@ The test command is `bash .ci/run`, which runs `make ci`: lint, the function
 checks of both configurations (lock, design, bench, coverage, mutants) and
 the loop probe runs beside the flow through global placement with its
 constraint and floorplan checks, the floorplan check's mutations, and
-`signoff run --early` on the placed database. It took 10 min on 15 cores on a clean clone of commit a8671af.
+`signoff run --early` on the placed database. It took 10 min on 15 cores on a clean clone of commit a8671af, and 13.5 min on a
+clean clone of 513de90 while R12 shared the machine.
 
 To build and sign off both releases from a fresh clone, with `build/` empty:
 
-    make views      # release 1.0, RTL to GDS and its hand-off views
-    make signoff    # ECO 1 (release 1.1), its views, then sign-off of both
+    make signoff SIGNOFF_FLAGS=--record   # release 1.0, ECO 1 (release 1.1), views, sign-off of both
 
-On this machine (15 cores, `NUM_CORES` 8 and `ROUTE_CORES` 12 as the
-Makefile sets them), R11's `make views` took 2 h 8 min from an empty build
-directory, and its `make signoff` 1 h 22 min: the ECO, its views and both
-sign-off runs with the project's checks. Other jobs shared the machine
-during both, so an idle machine is somewhat faster. A clean checkout of
-e33d807, which holds only release 1.0, took 3 h 38 min for `make signoff`
-alone on the same kind of machine.
+`make views` builds release 1.0 alone, to its hand-off views. On this
+machine (15 cores, `NUM_CORES` 8 and `ROUTE_CORES` 12 as the Makefile sets
+them), R12's `make signoff` took 3 h 0 min from an empty build directory:
+release 1.0 to its views in 1 h 40 min, then the ECO, its views and both
+sign-off runs with the project's checks. A trial sign-off and a CI dry run
+shared the machine for its first hour. Earlier, a clean checkout of e33d807,
+which holds only release 1.0, took 3 h 38 min for `make signoff` on the same
+kind of machine.
 
 | command | result |
 |---|---|
