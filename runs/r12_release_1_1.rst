@@ -131,6 +131,24 @@ views comparison with release 1.0           --                       3 of 3 equa
 The ECO's capture view is ``capture_view_r12_eco.txt``: lane skews and
 clk_adc insertion as release 1.0's to 1 ps.
 
+The ECO scripts' own guards
+---------------------------
+
+Run by hand after R12 on T3's files, outside make:
+
+* ``wires.py release`` with a list naming a net that is not in the database
+  stopped with ``wires.py: FAIL net no_such_net has no wire`` and exit code 1.
+* ``sites.py`` with a cell list naming a cell that is not in the database
+  stopped with ``sites.py: FAIL the cells to place are not all in ...``, and
+  without ``FILL_CELLS`` with ``sites.py: FAIL FILL_CELLS is not set``, both
+  with exit code 1.
+* ``sites.py`` on the placed database gave the same 52 places again. On the
+  routed database with no net listed as changed, so that the ECO's own new
+  wires count as obstacles, it moved all 52 cells off their sites (the
+  farthest 28.7 um), which shows that the wire test acts.
+* ``wires.py``'s check that a wire keeps its shape when its type is set was
+  not seen to fail: no bad input for it was made.
+
 Trial T3
 --------
 

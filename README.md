@@ -122,6 +122,9 @@ Open and weak points:
 - The ECO's own scripts do not check that the router left every held wire
   alone; sign-off's count of rerouted nets is what shows it (a held wire was
   moved once in a trial after R11, before every wire was held).
+- `eco/loop_freq/wires.py` stops if a wire's shape changes when its type is
+  set, but that check has not been seen to fail on a bad input; its other
+  guards and those of `sites.py` have (`runs/r12_release_1_1.rst`).
 - The free sites put the new cells a median of 9.4 um and at most 24.6 um
   from where the script wants them; the worst path through the new read
   mux has +2.286 ns at ss (R11: +2.518).
