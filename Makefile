@@ -18,8 +18,14 @@ ROUTE_CORES ?= 12
 
 VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
+# A derivative names its own configuration, the settings files that it adds
+# to the shared ones, and its floorplan check's options
+FLOW_CONFIG     ?= flow/config.mk
+CONFIG_INPUTS   ?=
+FLOORPLAN_FLAGS ?=
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
@@ -36,7 +42,8 @@ SDC = flow/constraints/pollux_prml.sdc
 # Inputs of each stage beyond those of the stage before it
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk \
 	$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef $(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
-SIZE_INPUTS = $(SDC) flow/floorplan.mk flow/floorplan_size.tcl flow/macros.tcl flow/tapcell.tcl flow/scan_common.tcl
+SIZE_INPUTS = $(SDC) flow/floorplan.mk flow/floorplan_size.tcl flow/macros.tcl flow/tapcell.tcl flow/scan_common.tcl \
+	$(CONFIG_INPUTS)
 FLOORPLAN_INPUTS = $(BUILD)/floorplan_size.mk flow/pins.tcl flow/scan_replace.tcl flow/regions.tcl flow/pdn.tcl \
 	flow/grid_check.tcl
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl
@@ -148,7 +155,7 @@ $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl flow/picture.py
 picture: $(BUILD)/place.png
 
 place: $(STAMPS)/place.done $(BUILD)/place.png
-	python3 scripts/check_floorplan.py $(DB)/place.odb
+	python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) $(DB)/place.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
@@ -349,15 +356,15 @@ ci-flow: $(STAMPS)/global_place.done
 		! grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $(LOGS)/check_placed_$$mode.log \
 			|| { echo "ci-flow: constraints of mode $$mode do not read cleanly"; exit 1; }; \
 	done
-	python3 scripts/check_floorplan.py $(DB)/global_place.odb
+	python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) $(DB)/global_place.odb
 
 check-floorplan: $(STAMPS)/global_place.done
-	python3 scripts/check_floorplan.py $(DB)/global_place.odb
+	python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) $(DB)/global_place.odb
 
 # The floorplan check must fail on a database that breaks each rule
 check-floorplan-mutants: $(STAMPS)/global_place.done
-	for mutation in $$(python3 scripts/check_floorplan.py --list-mutations); do \
-		if python3 scripts/check_floorplan.py --mutate $$mutation $(DB)/global_place.odb > $(BUILD)/mutant_$$mutation.log 2>&1; then \
+	for mutation in $$(python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) --list-mutations); do \
+		if python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) --mutate $$mutation $(DB)/global_place.odb > $(BUILD)/mutant_$$mutation.log 2>&1; then \
 			echo "mutant $$mutation: not caught"; exit 1; \
 		else \
 			echo "mutant $$mutation: caught: $$(grep FAIL $(BUILD)/mutant_$$mutation.log | head -1)"; \
@@ -365,6 +372,7 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 	done
 
 include eco/loop_freq.mk
+include flow/compact/compact.mk
 
 # SIGN-OFF
 # The command judges release 1.0 and the ECO on it, and the project's own
@@ -394,12 +402,36 @@ ECO1_SIGNOFF_STEPS = \
 	"python3 scripts/check_floorplan.py --routed $(ECO1_DB)/final.odb" \
 	"$(MAKE) --no-print-directory eco1-compare-views"
 
-signoff: views eco1
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
+COMPACT_SIGNOFF_OUT = build/signoff/pollux_prml_compact
+COMPACT_SIGNOFF_STEPS = \
+	"signoff run signoff/pollux_prml_compact.toml -j $(NUM_CORES) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	"python3 signoff/scan_shift.py $(COMPACT_DB)/final.odb --work build/ownchecks/scan_shift_compact" \
+	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_compact" \
+	"python3 signoff/clock_report.py $(COMPACT_DB)/final.odb --views $(COMPACT_BUILD)/views \
+		--spef-ss $(COMPACT_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		--spef-ff $(COMPACT_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(COMPACT_HANDOFF)/pollux_prml_capture.rpt \
+		--log-dir build/ownchecks/clock_report_compact" \
+	"python3 scripts/check_floorplan.py $(COMPACT_FLAGS) $(COMPACT_DB)/place.odb" \
+	"$(MAKE) --no-print-directory compact-compare-orders"
+
+# The derivative builds beside release 1.0 and its ECO, with its own thread
+# counts, and its log goes to build/compact_flow.log. The patched copy and the
+# SRAM views that both read are made first. A failed build of the derivative
+# leaves its sign-off steps to fail.
+signoff:
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) || exit 1; \
+	$(MAKE) --no-print-directory compact > build/compact_flow.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory views eco1; built=$$?; \
+	wait $$compact; compact_built=$$?; \
+	echo "=== compact flow ended with status $$compact_built (build/compact_flow.log)"; \
+	test $$built -eq 0 || exit 1; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
 		if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
 	done; \
+	test $$compact_built -eq 0 || { failed=$$((failed + 1)); echo "=== failed: the compact flow"; }; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -442,6 +474,10 @@ CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
 	"signoff run signoff/pollux_prml.toml --early $(DB)/global_place.odb -j 4 --out build/signoff/ci_early"
+CI_COMPACT_STEPS = \
+	"$(MAKE) --no-print-directory compact-ci-flow" \
+	"$(MAKE) --no-print-directory compact-check-floorplan-mutants" \
+	"signoff run signoff/pollux_prml_compact.toml --early $(COMPACT_DB)/global_place.odb -j 4 --out build/signoff/ci_compact_early"
 
 define ci_group
 	passed=0; failed=0; \
@@ -452,15 +488,19 @@ define ci_group
 	echo "$$passed $$failed" > $(CI_LOG)/$(1).count
 endef
 
+# The patched copy and the SRAM views are shared by the groups, so they are
+# made before the groups start; a failure shows again in the eco1 group.
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
+	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) > $(CI_LOG)/shared.log 2>&1; \
 	( $(call ci_group,function,$(CI_FUNCTION_STEPS)) ) > $(CI_LOG)/function.log 2>&1 & \
 	( $(call ci_group,eco1,$(CI_ECO1_STEPS)) ) > $(CI_LOG)/eco1.log 2>&1 & \
+	( $(call ci_group,compact,$(CI_COMPACT_STEPS)) ) > $(CI_LOG)/compact.log 2>&1 & \
 	( $(call ci_group,flow,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOG)/flow.log; \
 	wait; \
-	cat $(CI_LOG)/function.log $(CI_LOG)/eco1.log; \
+	cat $(CI_LOG)/function.log $(CI_LOG)/eco1.log $(CI_LOG)/compact.log; \
 	passed=0; failed=0; \
-	for group in function eco1 flow; do \
+	for group in function eco1 compact flow; do \
 		test -s $(CI_LOG)/$$group.count || { echo "=== group $$group left no count"; failed=$$((failed + 1)); continue; }; \
 		read group_passed group_failed < $(CI_LOG)/$$group.count; \
 		passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \

@@ -6,7 +6,7 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set edge [expr {round($::env(MACRO_EDGE_UM) * $dbu)}]
 set channel [expr {round($::env(MACRO_CHANNEL_UM) * $dbu)}]
-set scale [expr {double([$core dx]) / (2690.0 * $dbu)}]
+set scale [expr {double([$core dx]) / ($::env(PLAN_WIDTH_UM) * $dbu)}]
 
 proc snap_up {value origin step} {
     return [expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}]
@@ -36,17 +36,10 @@ proc align_top {y height} {
 }
 
 # SLOTS
-# Instance, master, row, and x in the 2690 um plan (scaled to the core) or
-# the SRAM that it follows one channel to the east. The north row is
-# mirrored so that every read port faces the middle band.
-set slots {
-    u_dly_in  sky130_sram_1kbyte_1rw1r_32x256_8 north 560
-    u_dly_out sky130_sram_1kbyte_1rw1r_32x256_8 south 560
-    u_surv_a0 sky130_sram_1kbyte_1rw1r_8x1024_8 north 1400
-    u_surv_a1 sky130_sram_1kbyte_1rw1r_8x1024_8 south 1400
-    u_surv_b0 sky130_sram_1kbyte_1rw1r_8x1024_8 north u_surv_a0
-    u_surv_b1 sky130_sram_1kbyte_1rw1r_8x1024_8 south u_surv_a1
-}
+# Instance, master, row, and x in the plan's width (scaled to the core) or
+# the SRAM that it follows one channel to the east, from MACRO_SLOTS. The
+# north row is mirrored so that every read port faces the middle band.
+set slots $::env(MACRO_SLOTS)
 
 set macros {}
 foreach inst [$block getInsts] {

@@ -5,7 +5,7 @@ set core [$block getCoreArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
-set scale [expr {double([$core dx]) / (2690.0 * $dbu)}]
+set scale [expr {double([$core dx]) / ($::env(PLAN_WIDTH_UM) * $dbu)}]
 set middle [expr {$die_height / 2.0}]
 set pitch 5.44
 
@@ -50,8 +50,8 @@ foreach name $names {
 }
 
 # NORTH
-# x positions on north and south are those of the 2690 um plan, scaled
-set centre [expr {$core_x0 + 1220.0 * $scale}]
+# x positions on north and south are the plan's, scaled to the core
+set centre [expr {$core_x0 + $::env(PIN_CLK_CORE_UM) * $scale}]
 side_pin clk_core north $centre
 side_pin rst_core_n north [expr {$centre + 10.0}]
 
@@ -63,8 +63,9 @@ lappend names ring_in_frame clk_ring rst_ring_n ring_out_frame
 for {set bit 0} {$bit < 8} {incr bit} {
     lappend names "ring_out_data\[$bit\]"
 }
-set start [expr {$core_x0 + 200.0 * $scale}]
-set step [expr {300.0 * $scale / ([llength $names] - 1)}]
+lassign $::env(PIN_RING_UM) start span
+set start [expr {$core_x0 + $start * $scale}]
+set step [expr {$span * $scale / ([llength $names] - 1)}]
 foreach name $names {
     side_pin $name north $start
     set start [expr {$start + $step}]
@@ -75,8 +76,9 @@ set names {scan_en test_mode}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set start [expr {$core_x0 + 100.0 * $scale}]
-set step [expr {400.0 * $scale / ([llength $names] - 1)}]
+lassign $::env(PIN_SCAN_UM) start span
+set start [expr {$core_x0 + $start * $scale}]
+set step [expr {$span * $scale / ([llength $names] - 1)}]
 foreach name $names {
     side_pin $name south $start
     set start [expr {$start + $step}]

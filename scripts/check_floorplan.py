@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-USAGE = "usage: check_floorplan.py [--mutate NAME] [--routed] DATABASE.odb | --list-mutations"
+USAGE = ("usage: check_floorplan.py [--settings FILE.mk] [--limits FILE.toml] [--mutate NAME] [--routed] DATABASE.odb"
+         " | --list-mutations")
 
 import os
 import re
 import subprocess
 import sys
+import tomllib
 
 MUTATIONS = ["utilization", "overlap", "channel", "orientation", "keep_out", "pin_side", "layer", "chain", "outline"]
-if sys.argv[1:] == ["--list-mutations"]:
+if "--list-mutations" in sys.argv[1:]:
     print(" ".join(MUTATIONS))
     sys.exit(0)
 
@@ -22,8 +24,8 @@ except ImportError:
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOLERANCE_PCT = 0.5
-PLAN_WIDTH_UM = 2690.0
-# Outline at RTL freeze, in um; a later synthesis must not move it
+# Release 1.0's outline at RTL freeze, in um; a later synthesis must not move it.
+# A derivative is held to its limits' die area instead.
 FROZEN_DIE_UM = (2649.28, 1324.64)
 SRAM_MASTERS = ("sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 PIN_SIDES = [
@@ -35,10 +37,12 @@ PIN_SIDES = [
 CHAIN_CLOCKS = ["clk_core"] * 6 + ["clk_adc", "clk_ring"]
 
 
-def read_settings():
+def read_settings(extra):
     settings = {}
-    for name in ("config.mk", "floorplan.mk", "place.mk", "cts.mk", "route.mk"):
-        with open(os.path.join(PROJECT_DIR, "flow", name)) as handle:
+    paths = [os.path.join(PROJECT_DIR, "flow", name)
+             for name in ("config.mk", "floorplan.mk", "place.mk", "cts.mk", "route.mk")]
+    for path in paths + extra:
+        with open(path) as handle:
             for line in handle:
                 match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
                 if match:
@@ -100,7 +104,8 @@ def mutate(name, block, settings):
                 break
     elif name == "outline":
         die = block.getDieArea()
-        block.setDieArea(odb.Rect(0, 0, die.xMax() + 10880, die.yMax() + 5440))
+        height = die.yMax() + 27200
+        block.setDieArea(odb.Rect(0, 0, 2 * height, height))
     else:
         raise SystemExit("unknown mutation %s" % name)
 
@@ -153,6 +158,19 @@ def next_scan_inputs(net):
 
 def main():
     arguments = sys.argv[1:]
+    extra_settings = []
+    die_limit = None
+    while len(arguments) >= 3 and arguments[0] in ("--settings", "--limits"):
+        if arguments[0] == "--settings":
+            extra_settings.append(arguments[1])
+        else:
+            with open(arguments[1], "rb") as handle:
+                goals = [g for g in tomllib.load(handle).get("goal", []) if g.get("figure") == "die_area_um2"]
+            if len(goals) != 1 or "max" not in goals[0]:
+                print("check_floorplan: FAIL %s holds no single die_area_um2 maximum" % arguments[1])
+                return 1
+            die_limit = float(goals[0]["max"])
+        arguments = arguments[2:]
     mutation = None
     if len(arguments) >= 3 and arguments[0] == "--mutate":
         mutation = arguments[1]
@@ -167,7 +185,7 @@ def main():
         print(USAGE)
         return 2
 
-    settings = read_settings()
+    settings = read_settings(extra_settings)
     db = odb.dbDatabase.create()
     odb.read_db(db, arguments[0])
     block = db.getChip().getBlock()
@@ -208,8 +226,12 @@ def main():
               % (utilization, target, TOLERANCE_PCT))
     ratio = die.dx() / die.dy()
     check(abs(ratio - 2.0) < 0.001, "outline %.2f x %.2f um, ratio %.4f" % (die.dx() / dbu, die.dy() / dbu, ratio))
-    check(round(die.dx() / dbu, 2) == FROZEN_DIE_UM[0] and round(die.dy() / dbu, 2) == FROZEN_DIE_UM[1],
-          "outline %.2f x %.2f um, frozen at %.2f x %.2f um" % (die.dx() / dbu, die.dy() / dbu, *FROZEN_DIE_UM))
+    if die_limit is None:
+        check(round(die.dx() / dbu, 2) == FROZEN_DIE_UM[0] and round(die.dy() / dbu, 2) == FROZEN_DIE_UM[1],
+              "outline %.2f x %.2f um, frozen at %.2f x %.2f um" % (die.dx() / dbu, die.dy() / dbu, *FROZEN_DIE_UM))
+    else:
+        die_area = die.dx() * die.dy() / dbu / dbu
+        check(die_area <= die_limit, "die area %.0f um2, limit %.0f um2" % (die_area, die_limit))
 
     # SRAMS
     edge = float(settings["MACRO_EDGE_UM"]) * dbu
@@ -288,10 +310,11 @@ def main():
         if not actual[side]:
             failures.append("port %s is not on the %s edge" % (name, side))
     results.append("every port on its planned edge")
-    scale = core.dx() / (PLAN_WIDTH_UM * dbu)
+    scale = core.dx() / (float(settings["PLAN_WIDTH_UM"]) * dbu)
     clock = block.findBTerm("clk_core").getBPins()[0].getBBox()
-    offset = abs((clock.xMin() - core.xMin()) / scale - 1220.0 * dbu) / dbu
-    check(offset <= 20.0, "clk_core %.1f um (plan scale) from the central channel at 1220 um" % offset)
+    planned = float(settings["PIN_CLK_CORE_UM"])
+    offset = abs((clock.xMin() - core.xMin()) / scale - planned * dbu) / dbu
+    check(offset <= 20.0, "clk_core %.1f um (plan scale) from the central channel at %.0f um" % (offset, planned))
 
     # LAYERS
     check(settings.get("MIN_ROUTING_LAYER") == "met1" and settings.get("MAX_ROUTING_LAYER") == "met4",

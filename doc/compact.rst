@@ -1,0 +1,213 @@
+Compact derivative
+==================
+
+``pollux_prml_compact`` is release 1.1's function in a smaller outline, for
+the next drive chip, and is released as 2.0. The RTL is release 1.0's with
+the LOOP_FREQ patch, and the bench is release 1.1's. The die may be at most
+2,850,000 um2, a 2:1 rectangle, which is about 60% starting utilization.
+Every other limit is release 1.0's. Pin sides and pin orders stay as in
+release 1.0, so chip integration sees new positions only.
+
+The derivative is a full implementation, not an ECO. It is built by the
+release flow in ``build/compact/``, with its own floorplan settings in
+``flow/compact/`` (``make compact``). Synthesis, scan, placement, clock tree,
+routing and ECO settings and scripts are shared with release 1.0 unchanged.
+The floorplan scripts are shared too, and read the macro slots, pin positions
+and channel widths from each configuration's settings.
+
+Outline
+-------
+
+The outline is sized by ``flow/floorplan_size.tcl`` from the synthesis of the
+patched RTL, as release 1.0's was, with the target raised to 60%. Taps follow
+the core, so the size is found by trial until the tap count settles.
+
+======================================  ===============  ===============
+item                                    release 1.0      compact
+======================================  ===============  ===============
+cells after synthesis                   73,285           73,317
+standard cells (um2)                    395,703          395,937
+scan twins of 3,498 flops (um2)         22,006           22,006
+tap cells                               26,073           18,023
+tap cells (um2)                         32,623           22,550
+six SRAM macros (um2)                   1,194,518        1,194,518
+placed total (um2)                      1,644,850        1,635,012
+target utilization                      48%              60%
+core (um)                               2628.90 x        2346.00 x
+                                        1302.88          1161.44 (427 rows)
+utilization of the core                 48.02%           60.01%
+die (um)                                2649.28 x        2366.40 x
+                                        1324.64          1183.20
+die area (um2)                          3,509,342        2,799,925
+======================================  ===============  ===============
+
+The die is 1.8% under the limit and 20.2% smaller than release 1.0's. The
+margins from core to die are release 1.0's: 10.12 um west and east, four rows
+north and south.
+
+Macro arrangement
+-----------------
+
+The macros keep release 1.0's topology, because the data flow has not
+changed. Samples enter on the west and decisions leave on the east. The delay
+lines sit beside the equalizer and the adaptation logic. The ACS column comes
+next, then pointer A's survivor pair and pointer B's. The north row is
+mirrored, so every read port faces the middle band.
+
+What does not carry over is the 60 um edge channel. With a 1161 um core and
+60 um edges, the band between the survivor rows would be
+1161.44 - 2 x 60 - 2 x 446.46 = 148.5 um, about half of release 1.0's
+277 um, while the traceback pointers in it keep their cell count. The edge
+channels hold no rows and carry only the nets of each macro's write side:
+
+==================  =====================================================  =====
+macro               nets on the write edge                                 count
+==================  =====================================================  =====
+256x32 delay line   ``din0[31:0]``, ``wmask0[3:0]``, ``addr0[0]``,         42
+                    ``addr1[7:4]``, ``clk0``
+1024x8 survivor     ``din0[7:0]``, ``addr0[2:0]``, ``wmask0[0]``           12
+==================  =====================================================  =====
+
+All 42 nets of a delay line can pass one cross-section of its edge channel
+near the corner where they enter. A 30 um channel holds 88 met1 and 44 met3
+tracks, or 66 after the global router's 50% derating of both layers, against
+42 nets. We therefore set the edge to 30 um. The survivor band becomes
+203.6 um and the delay-line band 300.9 um.
+
+The columns, from west to east, are sized from release 1.0's placement
+(``runs/placement.png``). There the east column beyond pointer B held only
+the output logic beside the east pins, and the west column's southern third
+was nearly empty.
+
+================  ==========  =====================================================
+column            width (um)  contents
+================  ==========  =====================================================
+west              495.4       capture and FIFO at the west pins, interpolator,
+                              timing loop, equalizer, ring node
+delay lines       479.8       ``u_dly_in`` (north), ``u_dly_out`` (south), LMS
+                              and reference levels in the band
+ACS               300.4       branch metrics and the ACS region in the band,
+                              clk_core pin and trunk
+pointer A         455.3       ``u_surv_a0`` (north), ``u_surv_a1`` (south)
+channel           60.4        side pins of both survivor pairs
+pointer B         455.3       ``u_surv_b0`` (north), ``u_surv_b1`` (south)
+east              99.5        LIFO, output register, east pins, pointer B's
+                              port 1 side pins
+================  ==========  =====================================================
+
+The macro x positions are given in a 2345 um plan
+(``flow/compact/floorplan.mk``) and scaled to the core width, and the macros
+are snapped to sites and rows. The placed macros, in die coordinates:
+
+=====================  ======  =====================  ======================
+macro                  orient  lower left (um)        upper right (um)
+=====================  ======  =====================  ======================
+``u_dly_in``           MX      (505.54, 742.56)       (985.32, 1140.06)
+``u_dly_out``          R0      (505.54, 44.20)        (985.32, 441.70)
+``u_surv_a0``          MX      (1285.70, 693.60)      (1741.00, 1140.06)
+``u_surv_a1``          R0      (1285.70, 43.52)       (1741.00, 489.98)
+``u_surv_b0``          MX      (1801.36, 693.60)      (2256.66, 1140.06)
+``u_surv_b1``          R0      (1801.36, 43.52)       (2256.66, 489.98)
+=====================  ======  =====================  ======================
+
+The south row moves up by whole tracks to bring its top edge near a routing
+cell boundary, as in release 1.0, so its edge channel is 32.6 um and the
+north one 32.3 um.
+
+The ACS region is the band of the ACS column, one halo clear of the macros:
+(990.4, 495.0) to (1280.6, 688.2), 290 x 193 um for 5,378 cells. Release
+1.0's region was 326 x 267 um.
+
+Area for standard cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows outside the macros, halos and macro channels cover about 1.40 mm2:
+the west column 0.58, the ACS column 0.35, the east column 0.12, the
+delay-line band 0.14 and the survivor band 0.20. The 0.44 mm2 of cells and
+taps fill 31% of it on average, against 24% in release 1.0, and global
+placement keeps release 1.0's target density of 0.50.
+
+Pins
+----
+
+Sides and orders are release 1.0's. West and east pins sit at mid-height at
+the same 5.44 um pitch, so they only move down with the die's centre. The
+north and south groups are placed in the plan's x positions.
+
+=====  =====================================  ================================
+edge   pins                                   place (die x or y, um)
+=====  =====================================  ================================
+west   lanes, ``clk_adc``, ``rst_adc_n``      y 526.7 to 635.5, clk_adc at
+                                              591.9
+east   demodulator word, valid, sync          y 545.7 to 638.2
+north  ``clk_core``, ``rst_core_n``           x 1135.5 and 1145.6, over the
+                                              ACS column
+north  ring ports, ``clk_ring``,              x 160.3 to 460.2, 15.0 um
+       ``rst_ring_n``                         pitch
+south  ``scan_en``, ``test_mode``, scan       x 110.2 to 460.2, 20.6 um
+       chains                                 pitch
+=====  =====================================  ================================
+
+The north and south groups sit over the west column, which has rows to the
+edge, so their routes need no edge channel.
+
+Power grid
+----------
+
+The grid keeps release 1.0's layers, widths and pitches (``flow/pdn.tcl``).
+The limit is 3% of each rail, 54 mV at 1.8 V, with 6 mW per SRAM macro.
+
+=========================================  ====================
+quantity                                   value
+=========================================  ====================
+six SRAM macros at 6 mW                    36 mW
+logic, as in release 1.0's estimate        25 mW (estimate)
+total current at 1.8 V                     34 mA
+met5 straps per net (1161.44 / 27.2)       42
+current per strap                          0.81 mA
+strap resistance, 0.0285 ohm/sq x          42.2 ohm
+2366.40 / 1.6
+centre drop, uniform load fed at both      4.3 mV
+ends (I R / 8)
+=========================================  ====================
+
+A strap across a macro row carries the same three macros as before, and it
+is 10.7% shorter, so the macro-row case of release 1.0 (6.1 mV) can only
+fall. We expect under 10 mV against 54 mV. The SRAM figure rests on their
+typical-only power view, so it is an estimate.
+
+Clock trunk
+-----------
+
+The trunk is release 1.0's script (``flow/cts_trunk.tcl``), which finds its
+columns from the north macro row. The root sits under the clk_core pin, the
+spine runs down the ACS column to the middle of the die, and one feed buffer
+per region drives a tap at the mean position of the region's registers.
+
+===============================  ============  ============
+length (um)                      release 1.0   compact
+===============================  ============  ============
+spine, pin to die middle         662           592
+middle to the west end           1193          1125
+middle to the east end           1437          1220
+===============================  ============  ============
+
+Every leg is shorter, so the insertion (3.288 ns at ss in release 1.0,
+against 3.5 ns) can only fall if the leaf trees stay as they were. The
+leaf trees are built by the tree builder and depend on the sink density,
+which is higher in the narrower columns. The insertion and skew are judged
+on the built tree by the project's clock report, against the same targets:
+clk_core insertion under 3.5 ns and skew under 0.6 ns at ss, clk_adc
+insertion 1.0 to 2.0 ns, lane skew under 400 ps per lane and 800 ps lane to
+lane, and clock pin slew at most 150 ps at tt.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` runs with the compact settings and limits
+(``--settings flow/compact/floorplan.mk --limits
+signoff/pollux_prml_compact.limits.toml``). It states the utilization that it
+measures against 60% +- 0.5, the 2:1 shape, and the die area against the
+limit, and applies release 1.0's rules for keep-outs, channels, orientation,
+pin sides, layers and chains. The pin orders of the hand-off views are
+compared with release 1.0's by ``scripts/compare_views.py --orders``.
