@@ -27,13 +27,16 @@ ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: eco1 eco1-source eco1-synth eco1-views eco1-compare-views eco1-compare-views-mutants
 
-# $(call eco1_hash,NAME,UPSTREAM HASH FILES,FILES)
+# $(call eco1_hash,NAME,UPSTREAM HASH FILES,FILES); the compact flow and CI
+# groups read the patched copy at the same time, so each takes its own
+# temporary file
 define eco1_hash
 	@mkdir -p $(ECO1_STAMPS)
-	@{ cat $(2) /dev/null; sha256sum $(3) | sed -e 's|$(PROJECT_DIR)/||'; openroad -version; yosys -V; } \
-		| sha256sum > $(ECO1_STAMPS)/$(1).new
-	@if cmp -s $(ECO1_STAMPS)/$(1).new $(ECO1_STAMPS)/$(1).hash; then rm $(ECO1_STAMPS)/$(1).new; \
-	 else mv $(ECO1_STAMPS)/$(1).new $(ECO1_STAMPS)/$(1).hash; echo "eco1 stage $(1): inputs changed"; fi
+	@new=$(ECO1_STAMPS)/$(1).new.$$$$; \
+	{ cat $(2) /dev/null; sha256sum $(3) | sed -e 's|$(PROJECT_DIR)/||'; openroad -version; yosys -V; } \
+		| sha256sum > $$new; \
+	if cmp -s $$new $(ECO1_STAMPS)/$(1).hash; then rm $$new; \
+	else mv $$new $(ECO1_STAMPS)/$(1).hash; echo "eco1 stage $(1): inputs changed"; fi
 endef
 
 # PATCHED COPY
