@@ -278,3 +278,90 @@ reviewed again.
      - The map gives 0x55A9, the same as LOOP_FREQ.
      - ``+test=loopfreq`` reads LOOP_FREQ after power-up. A read of NCO_STEP
        there is not checked.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (``compact.rst``, with the floorplan,
+power and clock sections of the specification) was reviewed before its
+first placement by a reviewer who had no part in it and read only the
+requirements, those documents, the locked limits, the SRAM abstracts and the
+derivative's floorplan database. The reviewer also read release 1.0's placed
+and routed databases to stand in for a placement that did not exist yet. A
+CI dry run had placed the derivative globally while the review was under
+way; its result was not read before the review came back. Rows D1 to D7 are
+the result, and no serious fault was found. The review did not judge
+clock insertion, lane skew, congestion or timing, which need the built
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The delay-line band, not the survivor band, is the tightest cut. The
+       LMS, reference levels and delay-line wrappers (76,468 um2) would fill
+       56% of its 135,920 um2 of rows, and the 679 horizontal wires that
+       crossed release 1.0's band would fill 77% of the compact band's
+       derated capacity (61% in release 1.0). The plan's column table put
+       the equalizer in the west column, where release 1.0 placed 3% of it.
+     - moderate
+     - The plan now gives the band's load, lists the equalizer in the ACS
+       column and the survivor band, makes the band's congestion the gate of
+       the first placement, and names the fallback: the reference-level
+       logic goes to the ACS column.
+     - Global route overflow and the congestion map of the first placement
+       (``runs/index.rst``).
+   * - D2
+     - The ACS region between the survivor rows (290 x 193 um) would hold
+       ``u_acs``'s 27,241 um2 at 49% of its free rows against a placement
+       density of 0.50, with the trunk's feed buffers and the ACS loop's
+       repairs still to come. Release 1.0's region held it at 30.5%.
+     - minor
+     - The region takes the delay lines' band height (``ACS_REGION_ROWS``):
+       290 x 288 um, about 33%.
+     - The region's density after detailed placement and setup on the ACS
+       loop.
+   * - D3
+     - The IR estimate kept 25 mW of logic, while release 1.0's sign-off
+       measured 48.4 mW. Redone, the uniform case is 5.9 mV, not 4.3 mV, and
+       a strap over logic rows only gives 6.6 mV.
+     - minor
+     - The plan uses 48.4 mW and gives both strap cases, about 6 mV.
+     - Sign-off's IR check on the compact database.
+   * - D4
+     - The plan gave the block the whole 3%, while the chip's drop adds to
+       it; 30 mV in the chip plus 54 mV in the block makes 84 mV (4.7%).
+     - minor
+     - The plan takes 1% (18 mV) for the block and leaves 2% to the chip up
+       to the block's supply pins.
+     - Sign-off's IR check and the integration notes.
+   * - D5
+     - The plan said integration sees new pin positions only, but the grid
+       has 42 VDD and 43 VSS straps ending at x 2356.12 um against 47 and
+       48, so a ring built for release 1.0 lands five connections per net
+       on no strap. The integration notes gave only release 1.0's figures.
+     - moderate
+     - The plan states the outline and strap change, and the integration
+       notes gain a release 2.0 section from the compact's views.
+     - The compact's LEF and ``make compact-compare-orders``.
+   * - D6
+     - The edge channel's capacity assumed 50% derating on met1 and met3;
+       the flow derates met1 by 45% and met3 by 10%, so a 30 um channel
+       gives 88 tracks, not 66.
+     - minor
+     - Figure corrected. The floorplan is unchanged.
+     - Global route overflow in the edge channels.
+   * - D7
+     - Figures out of date: rows total 1.350 mm2 (not 1.40), fill 32.6%,
+       release 1.0's survivor band is 280.5 um, the insertion baseline is
+       release 1.1's 3.296 ns, the settings comment gave a 216 um band (it is
+       203.6 um), and only ``u_dly_out`` moved up by a track.
+     - minor
+     - Figures corrected.
+     - None beyond this table.

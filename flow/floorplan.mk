@@ -32,6 +32,7 @@ export MACRO_SLOTS = \
 	u_surv_a1 sky130_sram_1kbyte_1rw1r_8x1024_8 south 1400 \
 	u_surv_b0 sky130_sram_1kbyte_1rw1r_8x1024_8 north u_surv_a0 \
 	u_surv_b1 sky130_sram_1kbyte_1rw1r_8x1024_8 south u_surv_a1
+export ACS_REGION_ROWS = u_surv_a1 u_surv_a0
 export PIN_CLK_CORE_UM = 1220.0
 # start and span of the ring and scan pin groups
 export PIN_RING_UM = 200.0 300.0

@@ -11,7 +11,8 @@ foreach inst [$block getInsts] {
 
 # ACS REGION
 # The eight add-compare-select slices sit together between the input delay
-# line and the first survivor column, in the middle band.
+# line and the first survivor column, in the middle band. The band's height is
+# taken between the two macros named by ACS_REGION_ROWS, south one first.
 proc find_macro {macros key} {
     foreach inst $macros {
         set name [$inst getName]
@@ -21,9 +22,11 @@ proc find_macro {macros key} {
     }
     utl::error FLW 903 "regions.tcl: no SRAM under $key"
 }
+lassign $::env(ACS_REGION_ROWS) south_key north_key
 set west [[find_macro $macros u_dly_in] getBBox]
-set north [[find_macro $macros u_surv_a0] getBBox]
-set south [[find_macro $macros u_surv_a1] getBBox]
+set east [[find_macro $macros u_surv_a0] getBBox]
+set north [[find_macro $macros $north_key] getBBox]
+set south [[find_macro $macros $south_key] getBBox]
 
 # The region's edges lie on the site and row grid, or the improver moves
 # edge cells half out of it
@@ -33,7 +36,7 @@ set step_x [$site getWidth]
 set step_y [$site getHeight]
 set x1 [expr {[$west xMax] + $halo}]
 set y1 [expr {[$south yMax] + $halo}]
-set x2 [expr {[$north xMin] - $halo}]
+set x2 [expr {[$east xMin] - $halo}]
 set y2 [expr {[$north yMin] - $halo}]
 set region_box [list \
     [expr {[$core xMin] + int(ceil(double($x1 - [$core xMin]) / $step_x)) * $step_x}] \
