@@ -59,13 +59,15 @@ all: place
 # A stage runs again when the hash of its inputs changes, not their dates.
 # Each hash also covers the stage before it, so a change runs every later
 # stage, and is taken once that stage is done, since some inputs (the
-# outline) are made by it. $(call hash,NAME,UPSTREAM,FILES)
+# outline) are made by it. Each make takes its own temporary file, so that a
+# trial can read a stage while the next one runs. $(call hash,NAME,UPSTREAM,FILES)
 define hash
 	@mkdir -p $(STAMPS)
-	@{ cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null; $(if $(3),sha256sum $(3),true) | sed -e 's|$(BUILD)/||' -e 's|$(PROJECT_DIR)/||'; \
-	   openroad -version; yosys -V; } | sha256sum > $(STAMPS)/$(1).new
-	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
-	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
+	@new=$(STAMPS)/$(1).new.$$$$; \
+	{ cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null; $(if $(3),sha256sum $(3),true) | sed -e 's|$(BUILD)/||' -e 's|$(PROJECT_DIR)/||'; \
+	   openroad -version; yosys -V; } | sha256sum > $$new; \
+	if cmp -s $$new $(STAMPS)/$(1).hash; then rm $$new; \
+	else mv $$new $(STAMPS)/$(1).hash; echo "stage $(1): inputs changed"; fi
 endef
 
 # RUN-TIME SRAM VIEWS
@@ -153,6 +155,13 @@ $(BUILD)/place.png: $(STAMPS)/place.done flow/picture.tcl flow/picture.py
 	test -s $@
 
 picture: $(BUILD)/place.png
+
+# Congestion and timing on global routes of the placed design, before the tree
+.PHONY: place-groute
+place-groute: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_groute.tcl RUN_LOG_NAME_STEM=place_groute \
+		GROUTE_DB=$(DB)/place.odb GROUTE_REPORT=$(BUILD)/place_congestion.rpt
+	grep -E '^place_groute:|Total|GRT-0096|GRT-0116' $(LOGS)/place_groute.log
 
 place: $(STAMPS)/place.done $(BUILD)/place.png
 	python3 scripts/check_floorplan.py $(FLOORPLAN_FLAGS) $(DB)/place.odb
@@ -381,8 +390,10 @@ include flow/compact/compact.mk
 SIGNOFF_OUT = build/signoff/pollux_prml
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# --record rewrites runs/signoff.csv, so sign-off runs take a lock in turn
+SIGNOFF_LOCK = flock build/signoff.lock
 SIGNOFF_STEPS = \
-	"signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	"$(SIGNOFF_LOCK) signoff run signoff/pollux_prml.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	"python3 signoff/scan_shift.py $(DB)/final.odb --work build/ownchecks/scan_shift_final" \
 	"python3 signoff/four_state.py" \
 	"python3 signoff/clock_report.py $(DB)/final.odb --spef-ss $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
@@ -393,7 +404,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory loop-bench-mutants"
 ECO1_SIGNOFF_OUT = build/signoff/pollux_prml_loop_freq
 ECO1_SIGNOFF_STEPS = \
-	"signoff run signoff/pollux_prml_loop_freq.toml -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	"$(SIGNOFF_LOCK) signoff run signoff/pollux_prml_loop_freq.toml -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	"python3 signoff/scan_shift.py $(ECO1_DB)/final.odb --work build/ownchecks/scan_shift_eco1" \
 	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_eco1" \
 	"python3 signoff/clock_report.py $(ECO1_DB)/final.odb --spef-ss $(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
@@ -403,8 +414,10 @@ ECO1_SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory eco1-compare-views"
 
 COMPACT_SIGNOFF_OUT = build/signoff/pollux_prml_compact
+COMPACT_SIGNOFF_RUN = signoff run signoff/pollux_prml_compact.toml -j $(COMPACT_CORES) --out $(COMPACT_SIGNOFF_OUT) \
+	$(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_STEPS = \
-	"signoff run signoff/pollux_prml_compact.toml -j $(NUM_CORES) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+	"cat build/compact_signoff.log && test \"\$$(cat build/compact_signoff.status)\" = 0" \
 	"python3 signoff/scan_shift.py $(COMPACT_DB)/final.odb --work build/ownchecks/scan_shift_compact" \
 	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_compact" \
 	"python3 signoff/clock_report.py $(COMPACT_DB)/final.odb --views $(COMPACT_BUILD)/views \
@@ -412,16 +425,21 @@ COMPACT_SIGNOFF_STEPS = \
 		--spef-ff $(COMPACT_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(COMPACT_HANDOFF)/pollux_prml_capture.rpt \
 		--log-dir build/ownchecks/clock_report_compact" \
 	"python3 scripts/check_floorplan.py $(COMPACT_FLAGS) $(COMPACT_DB)/place.odb" \
-	"$(MAKE) --no-print-directory compact-compare-orders"
+	"$(MAKE) --no-print-directory compact-compare-orders" \
+	"$(MAKE) --no-print-directory compact-compare-orders-mutants"
 
-# The derivative builds beside release 1.0 and its ECO, with its own thread
-# counts, and its log goes to build/compact_flow.log. The patched copy and the
-# SRAM views that both read are made first. A failed build of the derivative
-# leaves its sign-off steps to fail.
+# The derivative builds beside release 1.0 and its ECO with its own thread
+# counts, and its sign-off run starts once it is built, while the ECO is
+# still building. Its flow and sign-off logs go to build/, and its steps below
+# show the sign-off log and then run its own checks. The patched copy and the
+# SRAM views that both flows read are made first. A failed build of the
+# derivative leaves its sign-off steps to fail.
 signoff:
-	@mkdir -p build; \
+	@mkdir -p build; rm -f build/compact_signoff.log build/compact_signoff.status; \
 	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) || exit 1; \
-	$(MAKE) --no-print-directory compact > build/compact_flow.log 2>&1 & compact=$$!; \
+	( $(MAKE) --no-print-directory compact > build/compact_flow.log 2>&1 || exit 1; \
+	  $(SIGNOFF_LOCK) $(COMPACT_SIGNOFF_RUN) > build/compact_signoff.log 2>&1; \
+	  echo $$? > build/compact_signoff.status ) & compact=$$!; \
 	$(MAKE) --no-print-directory views eco1; built=$$?; \
 	wait $$compact; compact_built=$$?; \
 	echo "=== compact flow ended with status $$compact_built (build/compact_flow.log)"; \

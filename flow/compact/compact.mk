@@ -20,11 +20,10 @@ compact-%: $(ECO1_STAMPS)/source.done $(SRAM_VIEWS)
 	$(COMPACT_MAKE) $*
 
 compact: compact-views compact-final
-	$(MAKE) --no-print-directory compact-compare-orders
-	$(MAKE) --no-print-directory compact-compare-orders-mutants
 
 # Pins keep release 1.0's sides and order and move with the edges, so only the
-# order columns of the pin tables are compared
+# order columns of the pin tables are compared, with release 1.0's views
+# (make views)
 compact-compare-orders:
 	python3 scripts/compare_views.py --orders $(HANDOFF) $(COMPACT_HANDOFF)
 
