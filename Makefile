@@ -429,27 +429,31 @@ COMPACT_SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory compact-compare-orders-mutants"
 
 # The derivative builds beside release 1.0 and its ECO with its own thread
-# counts, and its sign-off run starts once it is built, while the ECO is
-# still building. Its flow and sign-off logs go to build/, and its steps below
-# show the sign-off log and then run its own checks. The patched copy and the
-# SRAM views that both flows read are made first. A failed build of the
-# derivative leaves its sign-off steps to fail.
+# counts, and its sign-off run starts once it is built. Its flow and sign-off
+# logs go to build/. The steps of releases 1.0 and 1.1 run as soon as both
+# are built, and the derivative's steps, which show its sign-off log and
+# then run its own checks, once it is done. The patched copy and the SRAM
+# views that both flows read are made first. A failed build of the
+# derivative leaves its steps to fail.
 signoff:
 	@mkdir -p build; rm -f build/compact_signoff.log build/compact_signoff.status; \
 	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) || exit 1; \
 	( $(MAKE) --no-print-directory compact > build/compact_flow.log 2>&1 || exit 1; \
 	  $(SIGNOFF_LOCK) $(COMPACT_SIGNOFF_RUN) > build/compact_signoff.log 2>&1; \
 	  echo $$? > build/compact_signoff.status ) & compact=$$!; \
-	$(MAKE) --no-print-directory views eco1; built=$$?; \
+	$(MAKE) --no-print-directory views eco1 || { wait $$compact; exit 1; }; \
+	passed=0; failed=0; \
+	run_steps() { \
+		for step in "$$@"; do \
+			echo "=== $$step"; \
+			if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
+		done; \
+	}; \
+	run_steps $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); \
 	wait $$compact; compact_built=$$?; \
 	echo "=== compact flow ended with status $$compact_built (build/compact_flow.log)"; \
-	test $$built -eq 0 || exit 1; \
-	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
-	done; \
 	test $$compact_built -eq 0 || { failed=$$((failed + 1)); echo "=== failed: the compact flow"; }; \
+	run_steps $(COMPACT_SIGNOFF_STEPS); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
