@@ -48,6 +48,57 @@ Its capture view is ``runs/capture_view_r12_eco.txt``. The figures in the
 rest of this note are release 1.0's, from R10; release 1.1's stand in the
 README's table.
 
+Release 2.0
+-----------
+
+Release 2.0 (``pollux_prml_compact``) is release 1.1's function in a smaller
+outline, built again from the patched RTL by the release flow
+(``make compact``). Its plan is *Compact derivative*. Its ports, their sides,
+their layers and their orders are release 1.0's, and its constraints, clocks
+and port budgets are the same. A chip built around release 1.0 must place
+the block again and rebuild its supply connections:
+
+* the die is 2366.40 x 1183.20 um (2,799,925 um2, against 3,509,342);
+* the pins keep their order and pitch and move with the edges (tables
+  below);
+* the met5 straps end at x = 10.12 and 2356.12 um, and there are 42 for VDD
+  and 43 for VSS, against 47 and 48;
+* the chip's share of the IR limit is 2% (36 mV) up to the block's supply
+  pins, since the plan takes 1% (18 mV) for the block.
+
+``make signoff`` writes the hand-off views to ``build/compact/views/`` with
+the same scripts and checks as release 1.0's, and compares the west and east
+pin orders with release 1.0's (``make compact-compare-orders``).
+
+=====  =====  ==========================================  ======================
+edge   layer  pins                                        place
+=====  =====  ==========================================  ======================
+west   met3   ``clk_adc``, ``adc_even[7:0]``,             y 526.7 to 635.5 um,
+              ``adc_odd[7:0]``, ``rst_adc_n``             lanes at 5.44 um pitch
+east   met3   ``demod_data[15:0]``, ``demod_valid``,      y 545.7 to 638.2 um,
+              ``demod_sync``                              5.44 um pitch
+north  met2   ``clk_core``, ``rst_core_n``                x 1135.5 and 1145.6 um
+north  met2   ``clk_ring``, ``rst_ring_n``,               x 160.3 to 460.2 um,
+              ``ring_in_data[7:0]``, ``ring_in_frame``,   15.0 um pitch
+              ``ring_out_data[7:0]``, ``ring_out_frame``
+south  met2   ``scan_en``, ``test_mode``,                 x 110.2 to 460.2 um,
+              ``scan_in[7:0]``, ``scan_out[7:0]``         20.6 um pitch
+=====  =====  ==========================================  ======================
+
+Every west and east pin sits 70.72 um lower than in release 1.0, because
+both groups are centred on the die's mid-height.
+The full tables are ``pollux_prml_pins_west.csv`` and
+``pollux_prml_pins_east.csv`` in the views.
+
+Release 2.0 is not signed off yet, and its final database and views do not
+exist at this writing. On its routed database before the ECO stage (run
+R13, sign-off's parasitics), the project's clock report gave clk_core
+insertion of 2.888 to 3.380 ns and skew of 0.491 ns at ss, clk_adc 1.355 to
+1.506 ns at the capture flops, and lane capture skews of 93 and 158 ps
+(160 ps lane to lane) at ss and 32 and 59 ps at ff, all inside their
+targets. The capture view and the insertion figures for integration are to
+be taken from the views of the signed-off database.
+
 Outline and pins
 ----------------
 

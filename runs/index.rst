@@ -38,6 +38,8 @@ T2     ECO trials, held wires       d7f4951  ECO route        --         --     
 R11    release 1.1, ECO 1           d7f4951  GDS, sign-off    +0.701     0.000       +0.046      0         0      49.15% utilization
 T3     ECO, free sites, held wires  d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      78 nets rerouted
 R12    release 1.1, one command     d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      49.15% utilization
+K1     compact derivative, first    d7f4951  ECO round 1      +0.005     0.000       +0.059      0         0      60.30% utilization
+R13    release 2.0, three configs   d7f4951  ECO, unfinished  +0.447     0.000       +0.040      0         --     60.30% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -105,3 +107,20 @@ showed that the ECO's check missed slow clock leaves
 (``e1_eco_extraction.rst``). R9 ran the frozen RTL at 212d2c3 to the views,
 whose clock script missed clk_core insertion and skew (3.734 and 0.906 ns),
 and its sign-off run was stopped (``c2_clock_leaves.rst``).
+
+K1 and R13 are the compact derivative, release 1.1's function in a
+2366.40 x 1183.20 um outline at 60% (``doc/compact.rst``). K1 ran its stages
+in the working build to judge the plan: the placement had +1.359 ns of setup
+at ss with ideal clocks, the global route had no overflow and ended its
+repair at +0.005 ns, and detailed routing reached 0 violations; its WNS is
+the global route's and its hold the ECO stage's first check. K1 was stopped
+in the ECO stage once R13 had passed it (``k1_compact_first.rst``). A CI dry
+run of commit 005eabd, which first added the derivative to CI, failed one
+of 11 steps, because two CI groups wrote the patched copy's stage hash to
+the same temporary file; 4b8d0a1 gives each make its own file, and the dry
+run of f3c572f passed 11 of 11. R13 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of f3c572f, which builds and signs
+off releases 1.0, 1.1 and 2.0. It had not finished at the landing: its row
+gives release 2.0's figures from sign-off's checks on the routed database
+before the ECO stage (``r13_release_2_0.rst``).
+
