@@ -365,3 +365,10 @@ design.
      - minor
      - Figures corrected.
      - None beyond this table.
+
+The first placement and route (K1, and again R13) answered D1, D2 and D6.
+Global routing had no overflow, and the horizontal wires across the middle
+of the delay-line band used 49% of its derated met1 tracks and 60% of its
+met3 tracks, against 57% and 61% in release 1.0's band. The ACS region held
+its cells at placement, and setup after global routing ended at +0.005 ns.
+D3 and D4 wait for sign-off's IR check on the derivative's final database.

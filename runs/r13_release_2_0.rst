@@ -8,7 +8,7 @@ f3c572f with an empty build directory and an empty HOME, started at 13:16 on
 every stage. K1's stages in the working build and a CI dry run shared the
 machine for parts of the run, at lower priority from 14:45.
 
-R13 had not finished when this record was written (16:25).
+R13 had not finished when this record was written (16:55).
 
 Progress
 --------
@@ -24,6 +24,8 @@ time   step
 15:35  release 1.1's views (3 of 3 equal to release 1.0's)
 16:22  derivative's first ECO round: detailed routing back to 0
        violations after 19 passes
+16:50  derivative's second check: 1 slew, 0 slow clock leaves,
+       1 antenna net (hold +0.056 ns); second round started
 =====  ===============================================================
 
 The recipe of f3c572f waits for the derivative, its flow and its sign-off
@@ -64,8 +66,15 @@ without ``--record`` (output in ``build/signoff/manual_*``):
 
 The record check passed in both, so R13 reproduces R12's rows of
 ``runs/signoff.csv`` within 2% (release 1.0: setup +0.7025 ns at ss, hold
-+0.046 ns at ff, clock pin slew 124.9 ps, the same as R12). These runs are
-not R13's own steps, and R13's project steps for both releases had not run.
++0.046 ns at ff, clock pin slew 124.9 ps, the same as R12). The project's own
+steps of both releases were then run by hand on the same databases, with the
+commands of ``make signoff``, and all 11 passed: scan shift through 8
+chains, four-state, the clock report (clk_core 3.288 ns and 0.471 ns at ss,
+lanes 67 and 36 ps), the floorplan check (69 of 69) and the loop probe runs
+with both mutants caught for release 1.0; scan shift, four-state on the
+patched RTL, the clock report, the routed floorplan check and the views
+comparison (3 of 3 equal) for release 1.1. These runs are not R13's own
+steps, which had not run.
 
 Derivative before its ECO stage
 -------------------------------

@@ -54,9 +54,11 @@ At this landing it had not finished:
 
 - releases 1.0 and 1.1 were built to their views, with release 1.0's ECO
   rounds as in R12 (10, 1 and 0 misses);
-- the derivative was routed with 0 violations and was in its ECO stage,
-  whose first repair round was still routing the nets of its antenna
-  repairs;
+- the derivative was routed with 0 violations and was in its ECO stage.
+  Its first check listed 8 misses (3 slew, 5 slow clock leaves), its first
+  repair round took about 1 h 30 min, and the second check listed 2
+  (1 slew, 1 antenna net, no slow clock leaf), so a second round was
+  running;
 - the recipe of f3c572f judges releases 1.0 and 1.1 only once the derivative
   is done, so none of R13's sign-off steps had run. Commit 2eb6cfc changes
   only that order.
@@ -64,8 +66,12 @@ At this landing it had not finished:
 `signoff run` on R13's databases of releases 1.0 and 1.1, started by hand
 with the same configurations while R13 waited, gave `SIGNOFF PASS
 pollux_prml: 30 passed` and `SIGNOFF PASS pollux_prml_loop_freq: 31 passed`,
-with the record check passing on R12's rows of `runs/signoff.csv`. These are
-not R13's own steps. Sign-off's timing, clock and electrical checks on the
+with the record check passing on R12's rows of `runs/signoff.csv`. The
+project's 11 own steps of the two releases, run by hand the same way, all
+passed (scan shift, four-state, clock report, floorplan check and the loop
+probe runs with their mutants for release 1.0; scan shift, four-state, clock
+report, routed floorplan check and the views comparison for release 1.1).
+These are not R13's own steps. Sign-off's timing, clock and electrical checks on the
 derivative's routed database before its ECO stage are in the table below.
 
 ## Targets and measured results
@@ -130,7 +136,9 @@ Release 2.0, the compact derivative:
   192.5 ps at tt on 56 pins and 3 SRAM address pins over the slew limit, the
   misses that the ECO stage's first check also lists for repair; setup
   (+0.447 ns at ss), hold (+0.040 ns at ff), clock insertion and skew and the
-  lanes passed. These are listed in `signoff/pending`.
+  lanes passed. These are listed in `signoff/pending`. After the first ECO
+  round the check found no slow clock leaf, one slew miss and one antenna
+  net.
 - The derivative's ECO stage is slow: its first repair round's antenna pass
   put in 500 diodes and jumpers, and detailed routing then needed 19 passes
   and about an hour to clear the last violations.
@@ -213,7 +221,9 @@ floorplan checks, the floorplan check's mutations, and `signoff run --early`
 on its placed database. With the derivative it took 12 min 23 s on 15 cores on a clean clone of
 commit 005eabd (10 passed and 1 failed, a race fixed in 4b8d0a1), and 26 min
 on a clean clone of f3c572f (11 passed) at lower priority while R13 used the
-machine. Before the derivative it took 10 min on a clean clone of a8671af.
+machine, and 16 min 21 s on a clean clone of 5840ebe (11 passed) while R13
+and other checks shared it. Before the derivative it took 10 min on a clean
+clone of a8671af.
 
 To build and sign off all three releases from a fresh clone, with `build/`
 empty:
