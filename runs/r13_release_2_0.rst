@@ -8,7 +8,7 @@ f3c572f with an empty build directory and an empty HOME, started at 13:16 on
 every stage. K1's stages in the working build and a CI dry run shared the
 machine for parts of the run, at lower priority from 14:45.
 
-R13 had not finished when this record was written (16:55).
+R13 had not finished when this record was written (17:20).
 
 Progress
 --------
@@ -26,6 +26,8 @@ time   step
        violations after 19 passes
 16:50  derivative's second check: 1 slew, 0 slow clock leaves,
        1 antenna net (hold +0.056 ns); second round started
+17:14  derivative's third check: 1 slew (``scan_out[5]``); third
+       round started
 =====  ===============================================================
 
 The recipe of f3c572f waits for the derivative, its flow and its sign-off
@@ -51,6 +53,23 @@ then at 1 for several passes before it reached 0 after 19 passes, about an
 hour on 7 threads. Release 1.0's first round in the same run needed 5
 passes (696 to 0). The antenna pass of the ECO round routes far more than
 the round's own nets, and this is the slowest step of the derivative's flow.
+
+The miss that the rounds do not repair is the slew of the ``scan_out[5]``
+port, 1.61 ns against 1.5 ns at ss, listed by every check from the first:
+
+::
+
+    Pin                                    Limit    Slew   Slack
+    scan_out[5]                             1.50    1.61   -0.11 (VIOLATED)
+
+The port is driven by ``scan_out_buffer_5`` (buf_6) at (1929.2, 500.5) um,
+beside the last flop of chain 5, while the pin sits at x 377.8 um on the
+south edge, so the net runs 1.55 mm. The chains are stitched by location in
+strips across the die, and in the narrower compact die chain 5 ends under
+pointer B. The ECO stage stops with an error if a miss remains after four
+rounds, so unless a later round repairs this net the derivative's flow will
+fail in R13. The next attempt must end each chain near its scan pin, or
+buffer the port net near the pin.
 
 Releases 1.0 and 1.1 on R13's databases
 ---------------------------------------

@@ -56,9 +56,10 @@ At this landing it had not finished:
   rounds as in R12 (10, 1 and 0 misses);
 - the derivative was routed with 0 violations and was in its ECO stage.
   Its first check listed 8 misses (3 slew, 5 slow clock leaves), its first
-  repair round took about 1 h 30 min, and the second check listed 2
-  (1 slew, 1 antenna net, no slow clock leaf), so a second round was
-  running;
+  repair round took about 1 h 30 min, the second check listed 2 (1 slew,
+  1 antenna net) and the third 1: the slew of the `scan_out[5]` port,
+  1.61 ns against 1.5 ns, which no round had repaired. A third round was
+  running, and the stage stops with an error if a miss remains after four;
 - the recipe of f3c572f judges releases 1.0 and 1.1 only once the derivative
   is done, so none of R13's sign-off steps had run. Commit 2eb6cfc changes
   only that order.
@@ -136,9 +137,15 @@ Release 2.0, the compact derivative:
   192.5 ps at tt on 56 pins and 3 SRAM address pins over the slew limit, the
   misses that the ECO stage's first check also lists for repair; setup
   (+0.447 ns at ss), hold (+0.040 ns at ff), clock insertion and skew and the
-  lanes passed. These are listed in `signoff/pending`. After the first ECO
-  round the check found no slow clock leaf, one slew miss and one antenna
-  net.
+  lanes passed. These are listed in `signoff/pending`. After two ECO rounds
+  the check found no slow clock leaf and one slew miss left.
+- **`scan_out[5]`**: its port buffer (`scan_out_buffer_5`, buf_6) sits at
+  (1929, 500) um beside the end of chain 5, 1.55 mm from its pin at x 378 um
+  on the south edge, and the net reaches 1.61 ns of slew at ss. The ECO
+  rounds have not repaired it. The chains are stitched by location in strips
+  across the die, so a chain can end far from the south pins; the next
+  attempt must end each chain near its pin or buffer the port net near the
+  pin.
 - The derivative's ECO stage is slow: its first repair round's antenna pass
   put in 500 diodes and jumpers, and detailed routing then needed 19 passes
   and about an hour to clear the last violations.
