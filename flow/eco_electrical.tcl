@@ -11,6 +11,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
+if {![string is double -strict [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : ""}]]} {
+    utl::error FLW 946 "eco_electrical.tcl: ECO_ANTENNA_MARGIN is not set to a number"
+}
 
 # PARASITICS
 # Diodes that the antenna repairs add after the last repair load their nets,
@@ -123,6 +126,25 @@ foreach miss [macro_load_misses 5] {
         -buffer_name eco_sram_out_[incr macro_buffers]
     puts [format "eco_electrical.tcl: %s drove %.2f fF against %.2f, buffered" $name [expr {$load * 1000}] [expr {$limit * 1000}]]
 }
+# An output port over its slew limit gets a buffer halfway along its net,
+# between the net's driver and the pin: each half then carries half the wire.
+set port_buffers 0
+foreach miss [port_slew_misses] {
+    lassign $miss name net slew limit
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 945 "eco_electrical.tcl: port $name has no driver"
+    }
+    set from [$driver getBBox]
+    set from_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set to [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
+    set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets -of_objects [get_pins $from_pin]] -location [list $x $y] \
+        -buffer_name eco_port_buffer_[incr port_buffers]
+    puts [format "eco_electrical.tcl: port %s at %.2f ns against %.2f, buffered at (%.1f, %.1f) um" $name $slew $limit $x $y]
+}
 if {$hold < 0.02} {
     repair_timing -hold -hold_margin 0.03 -verbose
 }
@@ -196,10 +218,12 @@ global_route -end_incremental
 # Rerouted nets can break the antenna rule again (three nets after R10's first
 # rounds, at ratios up to 631 against 400), so diodes go in after the router
 # and it runs again, three times at most, as the flow's own routing step does
+# ECO_ANTENNA_MARGIN (percent) is the configuration's margin on the ratio for
+# that repair, which judges every net of the design on its detailed wires
 if {[catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-        repair_antennas -iterations 5 -ratio_margin 30
+        repair_antennas -iterations 5 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
         detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
     }
 } message]} {

@@ -58,3 +58,34 @@ proc slow_clock_leaves {limit} {
     }
     return $leaves
 }
+
+# OUTPUT PORTS
+# A port's net runs from its last buffer to the pin on the block's edge. The
+# round's repair_design finds such a net's slew in the SPEF but judges its
+# buffers on the wire model (EST-0027, no estimated parasitics), and it left
+# the derivative's scan_out[5] at 1.61 ns against 1.5 in three rounds.
+# Returns {port net slew limit} for each output port over its slew limit at
+# ss; every violator row of the report must be read.
+proc port_slew_misses {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 5}
+    set misses {}
+    set rows 0
+    foreach line [split $text "\n"] {
+        if {![regexp {\(VIOLATED\)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+            utl::error FLW 944 "eco_limits.tcl: slew row not understood: $line"
+        }
+        incr rows
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend misses [list $name [$bterm getNet] $slew $limit]
+        }
+    }
+    if {$rows != [sta::max_slew_violation_count]} {
+        utl::error FLW 943 "eco_limits.tcl: $rows slew rows read, [sta::max_slew_violation_count] counted"
+    }
+    return $misses
+}
