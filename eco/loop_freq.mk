@@ -25,7 +25,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(ECO1_BUILD) \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO1_RTL)"
 
-.PHONY: eco1 eco1-source eco1-synth eco1-views eco1-compare-views eco1-compare-views-mutants
+.PHONY: eco1 eco1-source eco1-synth eco1-views eco1-compare-views eco1-compare-views-mutants eco1-wires-mutant
 
 # $(call eco1_hash,NAME,UPSTREAM HASH FILES,FILES); the compact flow and CI
 # groups read the patched copy at the same time, so each takes its own
@@ -156,5 +156,10 @@ eco1-compare-views-mutants:
 			echo "mutant $$name: caught: $$(grep -m1 '^FAIL' build/eco/mutants/$$name.log)"; \
 		fi; \
 	done
+
+# wires.py's check that a wire keeps its shape when its type is set must stop
+# on a wire that comes back moved (tests/wires_shape_mutant.py)
+eco1-wires-mutant: $(ECO1_STAMPS)/final.done
+	openroad -python -no_splash -exit tests/wires_shape_mutant.py $(ECO1_DB)/final.odb build/eco/mutants/wires
 
 eco1: eco1-synth eco1-views $(PROJECT_DIR)/$(ECO1)/route.png $(PROJECT_DIR)/$(ECO1)/change.png
