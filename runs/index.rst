@@ -39,7 +39,8 @@ R11    release 1.1, ECO 1           d7f4951  GDS, sign-off    +0.701     0.000  
 T3     ECO, free sites, held wires  d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      78 nets rerouted
 R12    release 1.1, one command     d7f4951  GDS, sign-off    +0.702     0.000       +0.046      0         0      49.15% utilization
 K1     compact derivative, first    d7f4951  ECO round 1      +0.005     0.000       +0.059      0         0      60.30% utilization
-R13    release 2.0, three configs   d7f4951  ECO, unfinished  +0.447     0.000       +0.040      0         --     60.30% utilization
+R13    release 2.0, three configs   d7f4951  ECO, stopped     +0.447     0.000       +0.040      0         --     60.30% utilization
+T14    compact ECO round, fixes     d7f4951  ECO round 1      +0.557     0.000       +0.040      --        0      0 misses in 11 min
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -122,5 +123,14 @@ run of f3c572f passed 11 of 11. R13 is ``make signoff
 SIGNOFF_FLAGS=--record`` on a fresh clone of f3c572f, which builds and signs
 off releases 1.0, 1.1 and 2.0. It had not finished at the landing: its row
 gives release 2.0's figures from sign-off's checks on the routed database
-before the ECO stage (``r13_release_2_0.rst``).
+before the ECO stage (``r13_release_2_0.rst``). It was stopped at about 17:15
+by the end of the machine's session, in the derivative's third ECO round.
+
+T14 ran one ECO round of commit 21f5beb by hand on R13's routed database of
+the derivative: a buffer halfway along the ``scan_out[5]`` port net, which
+no round of R13 had repaired, and the antenna repair after the round's
+router with a margin of 0 in place of 30. The round took 11 min against
+1 h 28 min, and the next check found no miss; sign-off's slack, clocks,
+electrical and antenna checks passed on its database, with clock pin slew
+130.6 ps at tt (``t14_compact_eco.rst``).
 

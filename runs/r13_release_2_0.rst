@@ -8,7 +8,9 @@ f3c572f with an empty build directory and an empty HOME, started at 13:16 on
 every stage. K1's stages in the working build and a CI dry run shared the
 machine for parts of the run, at lower priority from 14:45.
 
-R13 had not finished when this record was written (17:20).
+R13 did not finish. It was stopped at about 17:15, when the machine's
+session ended, during the derivative's third ECO round; its sign-off steps
+never ran. T14 (``t14_compact_eco.rst``) and R14 follow from what it showed.
 
 Progress
 --------
@@ -46,8 +48,9 @@ The first check on the routed database gave the same misses as K1:
 
 The repair round split five clock leaves and buffered the slow nets, and
 routed 23 nets again without violations. Its antenna pass then found two
-nets over the ratio, and ``repair_antennas``, which judges on global routes,
-reported 172 and put in 461 diodes and 6 jumpers, then 33 and 6 diodes more.
+nets over the ratio, and ``repair_antennas -ratio_margin 30``, which judges
+every net of the design against 70% of its limit, reported 172 and put in
+461 diodes and 6 jumpers, then 33, 6 and 4 diodes more.
 Detailed routing after it started from 7,625 violations and stayed at 83 and
 then at 1 for several passes before it reached 0 after 19 passes, about an
 hour on 7 threads. Release 1.0's first round in the same run needed 5
