@@ -371,4 +371,9 @@ Global routing had no overflow, and the horizontal wires across the middle
 of the delay-line band used 49% of its derated met1 tracks and 60% of its
 met3 tracks, against 57% and 61% in release 1.0's band. The ACS region held
 its cells at placement, and setup after global routing ended at +0.005 ns.
-D3 and D4 wait for sign-off's IR check on the derivative's final database.
+Sign-off's IR check on the derivative's final database (R14) answered D3
+and D4: 0.816 mV on VDD and 0.772 mV on VSS at 103.1 mW, against the plan's
+estimate of about 6 mV and the block's share of 18 mV. Both figures rest on
+the SRAMs' typical Liberty and are estimates. The configuration names no
+supply sources, so sign-off feeds the grid over all its met5 straps, its
+default; the chip's share up to the supply pins is not in the figure.

@@ -90,14 +90,17 @@ both groups are centred on the die's mid-height.
 The full tables are ``pollux_prml_pins_west.csv`` and
 ``pollux_prml_pins_east.csv`` in the views.
 
-Release 2.0 is not signed off yet, and its final database and views do not
-exist at this writing. On its routed database before the ECO stage (run
-R13, sign-off's parasitics), the project's clock report gave clk_core
-insertion of 2.888 to 3.380 ns and skew of 0.491 ns at ss, clk_adc 1.355 to
-1.506 ns at the capture flops, and lane capture skews of 93 and 158 ps
-(160 ps lane to lane) at ss and 32 and 59 ps at ff, all inside their
-targets. The capture view and the insertion figures for integration are to
-be taken from the views of the signed-off database.
+Release 2.0 was signed off in run R14 (``runs/r14_release_2_0.rst``). On
+its final database with sign-off's parasitics, the project's clock report
+gave clk_core insertion of 2.895 to 3.381 ns and skew of 0.486 ns at ss,
+clk_adc 1.357 to 1.508 ns at the capture flops, and lane capture skews of 93
+and 158 ps (160 ps lane to lane) at ss and 32 and 59 ps at ff, all inside
+their targets. Release 1.1 gave 3.296 ns of clk_core insertion and clk_adc
+1.307 to 1.457 ns: a top that balances its clocks to the block's views must
+take the derivative's own figures, from its views
+(``runs/capture_view_r14_compact.txt`` holds the capture view). Sign-off
+read a static drop of 0.816 mV on VDD and 0.772 mV on VSS at 103.1 mW, an
+estimate, since the SRAMs' power is their typical Liberty's.
 
 Outline and pins
 ----------------

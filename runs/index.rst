@@ -41,6 +41,7 @@ R12    release 1.1, one command     d7f4951  GDS, sign-off    +0.702     0.000  
 K1     compact derivative, first    d7f4951  ECO round 1      +0.005     0.000       +0.059      0         0      60.30% utilization
 R13    release 2.0, three configs   d7f4951  ECO, stopped     +0.447     0.000       +0.040      0         --     60.30% utilization
 T14    compact ECO round, fixes     d7f4951  ECO round 1      +0.557     0.000       +0.040      --        0      0 misses in 11 min
+R14    releases 1.0, 1.1, 2.0       d7f4951  GDS, sign-off    +0.557     0.000       +0.040      0         0      60.30% utilization
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -134,3 +135,10 @@ router with a margin of 0 in place of 30. The round took 11 min against
 electrical and antenna checks passed on its database, with clock pin slew
 130.6 ps at tt (``t14_compact_eco.rst``).
 
+R14 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 21f5beb
+with an empty build directory and HOME, in 3 h 51 min: SIGNOFF PASS on
+``pollux_prml`` (29 passed), ``pollux_prml_loop_freq`` (30 passed) and
+``pollux_prml_compact`` (29 passed), with all 20 steps of ``make signoff``
+passing and the rows of releases 1.0 and 1.1 in ``runs/signoff.csv``
+rewritten with R12's values. Its row gives release 2.0's figures
+(``r14_release_2_0.rst``).
