@@ -273,6 +273,7 @@ kind of machine.
 | `make place-groute`, `make compact-place-groute` | a global route of the placed design with ideal clocks, for congestion and timing before the tree |
 | `make signoff` | sign-off of the three releases, each followed by the project's own checks (scan shift, four-state, clock figures with the capture view, floorplan check; loop probe runs for release 1.0, the views comparison for release 1.1, the pin-order comparison for release 2.0) |
 | `make loop-bench` | the loop clamp and loop latency runs, which read inside the design |
+| `make eco1-wires-mutant` | `eco/loop_freq/wires.py` on release 1.1's final database, once as it is and once with a wire encoder that moves each wire's last point; the second must stop on its shape check |
 | `python3 model/run_long.py long` | the model's long adapted read |
 
 Stages rebuild when the content of their inputs changes. To build the
