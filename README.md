@@ -235,8 +235,9 @@ commit 005eabd (10 passed and 1 failed, a race fixed in 4b8d0a1), and 26 min
 on a clean clone of f3c572f (11 passed) at lower priority while R13 used the
 machine, 16 min 21 s on a clean clone of 5840ebe (11 passed) while R13
 and other checks shared it, and 13 min 22 s on a clean clone of 8206b30
-(11 passed, 0 failed) while R14 shared it. Before the derivative it took
-10 min on a clean clone of a8671af.
+(11 passed, 0 failed) while R14 shared it, and 10 min 9 s on a clean clone
+of 61aaa6c (11 passed, 0 failed) with the machine to itself. Before the
+derivative it took 10 min on a clean clone of a8671af.
 
 To build and sign off all three releases from a fresh clone, with `build/`
 empty:
