@@ -125,7 +125,7 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of f3c572f, which builds and signs
 off releases 1.0, 1.1 and 2.0. It had not finished at the landing: its row
 gives release 2.0's figures from sign-off's checks on the routed database
 before the ECO stage (``r13_release_2_0.rst``). It was stopped at about 17:15
-by the end of the machine's session, in the derivative's third ECO round.
+when the machine was shut down, in the derivative's third ECO round.
 
 T14 ran one ECO round of commit 21f5beb by hand on R13's routed database of
 the derivative: a buffer halfway along the ``scan_out[5]`` port net, which

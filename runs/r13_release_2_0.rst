@@ -8,8 +8,8 @@ f3c572f with an empty build directory and an empty HOME, started at 13:16 on
 every stage. K1's stages in the working build and a CI dry run shared the
 machine for parts of the run, at lower priority from 14:45.
 
-R13 did not finish. It was stopped at about 17:15, when the machine's
-session ended, during the derivative's third ECO round; its sign-off steps
+R13 did not finish. It was stopped at about 17:15, when the machine was
+shut down, during the derivative's third ECO round; its sign-off steps
 never ran. T14 (``t14_compact_eco.rst``) and R14 follow from what it showed.
 
 Progress

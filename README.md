@@ -68,7 +68,7 @@ because the run wrote `runs/signoff.csv`; it rewrote the rows of releases 1.0
 and 1.1 with R12's values, unchanged, and added release 2.0's.
 
 The run before it, R13 at f3c572f (`runs/r13_release_2_0.rst`), was stopped
-by the end of the machine's session in the derivative's ECO stage, where the
+when the machine was shut down, in the derivative's ECO stage, where the
 slew of the `scan_out[5]` port (1.61 ns against 1.5) was left by three
 rounds and the first round took 1 h 28 min. T14 (`runs/t14_compact_eco.rst`)
 tried the two fixes of 21f5beb on R13's routed database: a buffer halfway
