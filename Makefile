@@ -380,13 +380,34 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 		fi; \
 	done
 
-include eco/loop_freq.mk
+# BENCH
+# The released bench takes the bench patches of ECO 1 and of the detector
+# change in a copy under build/, which both sign-off configurations read. The
+# compact flow and the CI groups read the copy at the same time, so it is
+# made before they start, and each make takes its own temporary hash file.
+BENCH_SRC     = build/bench
+BENCH_PATCHES = eco/loop_freq/tb.patch eco/detector/tb.patch
+
+$(BENCH_SRC)/source.hash: FORCE
+	@mkdir -p $(BENCH_SRC)
+	@new=$(BENCH_SRC)/source.new.$$$$; \
+	sha256sum $(wildcard tb/*.sv tb/models/*.v) $(BENCH_PATCHES) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "bench copy: inputs changed"; fi
+
+$(BENCH_SRC)/source.done: $(BENCH_SRC)/source.hash
+	rm -rf $(BENCH_SRC)/tb
+	cp -r tb $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -d $(BENCH_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: bench-source
+bench-source: $(BENCH_SRC)/source.done
+
 include flow/compact/compact.mk
 
 # SIGN-OFF
-# The command judges release 1.0 and the ECO on it, and the project's own
-# scripts cover the targets that it does not measure. Every step runs, and the
-# last line counts.
+# The command judges both releases, and the project's own scripts cover the
+# targets that it does not measure. Every step runs, and the last line counts.
 SIGNOFF_OUT = build/signoff/pollux_prml
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -402,24 +423,13 @@ SIGNOFF_STEPS = \
 	"python3 scripts/check_floorplan.py $(DB)/place.odb" \
 	"$(MAKE) --no-print-directory loop-bench" \
 	"$(MAKE) --no-print-directory loop-bench-mutants"
-ECO1_SIGNOFF_OUT = build/signoff/pollux_prml_loop_freq
-ECO1_SIGNOFF_STEPS = \
-	"$(SIGNOFF_LOCK) signoff run signoff/pollux_prml_loop_freq.toml -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
-	"python3 signoff/scan_shift.py $(ECO1_DB)/final.odb --work build/ownchecks/scan_shift_eco1" \
-	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_eco1" \
-	"python3 signoff/clock_report.py $(ECO1_DB)/final.odb --spef-ss $(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-		--spef-ff $(ECO1_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(ECO1_HANDOFF)/pollux_prml_capture.rpt \
-		--log-dir build/ownchecks/clock_report_eco1" \
-	"python3 scripts/check_floorplan.py --routed $(ECO1_DB)/final.odb" \
-	"$(MAKE) --no-print-directory eco1-compare-views"
-
 COMPACT_SIGNOFF_OUT = build/signoff/pollux_prml_compact
 COMPACT_SIGNOFF_RUN = signoff run signoff/pollux_prml_compact.toml -j $(COMPACT_CORES) --out $(COMPACT_SIGNOFF_OUT) \
 	$(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_STEPS = \
 	"cat build/compact_signoff.log && test \"\$$(cat build/compact_signoff.status)\" = 0" \
 	"python3 signoff/scan_shift.py $(COMPACT_DB)/final.odb --work build/ownchecks/scan_shift_compact" \
-	"python3 signoff/four_state.py --rtl $(ECO1_SRC)/rtl --work build/ownchecks/four_state_compact" \
+	"python3 signoff/four_state.py --work build/ownchecks/four_state_compact" \
 	"python3 signoff/clock_report.py $(COMPACT_DB)/final.odb --views $(COMPACT_BUILD)/views \
 		--spef-ss $(COMPACT_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 		--spef-ff $(COMPACT_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef --view $(COMPACT_HANDOFF)/pollux_prml_capture.rpt \
@@ -428,20 +438,20 @@ COMPACT_SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory compact-compare-orders" \
 	"$(MAKE) --no-print-directory compact-compare-orders-mutants"
 
-# The derivative builds beside release 1.0 and its ECO with its own thread
+# The derivative builds beside the full-size block with its own thread
 # counts, and its sign-off run starts once it is built. Its flow and sign-off
-# logs go to build/. The steps of releases 1.0 and 1.1 run as soon as both
-# are built, and the derivative's steps, which show its sign-off log and
-# then run its own checks, once it is done. The patched copy and the SRAM
-# views that both flows read are made first. A failed build of the
-# derivative leaves its steps to fail.
+# logs go to build/. The full-size block's steps run as soon as it is built,
+# and the derivative's steps, which show its sign-off log and then run its
+# own checks, once it is done. The bench copy and the SRAM views that both
+# read are made first. A failed build of the derivative leaves its steps to
+# fail.
 signoff:
 	@mkdir -p build; rm -f build/compact_signoff.log build/compact_signoff.status; \
-	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) || exit 1; \
+	$(MAKE) --no-print-directory bench-source $(SRAM_VIEWS) || exit 1; \
 	( $(MAKE) --no-print-directory compact > build/compact_flow.log 2>&1 || exit 1; \
 	  $(SIGNOFF_LOCK) $(COMPACT_SIGNOFF_RUN) > build/compact_signoff.log 2>&1; \
 	  echo $$? > build/compact_signoff.status ) & compact=$$!; \
-	$(MAKE) --no-print-directory views eco1 || { wait $$compact; exit 1; }; \
+	$(MAKE) --no-print-directory views || { wait $$compact; exit 1; }; \
 	passed=0; failed=0; \
 	run_steps() { \
 		for step in "$$@"; do \
@@ -449,7 +459,7 @@ signoff:
 			if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== failed: $$step"; fi; \
 		done; \
 	}; \
-	run_steps $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); \
+	run_steps $(SIGNOFF_STEPS); \
 	wait $$compact; compact_built=$$?; \
 	echo "=== compact flow ended with status $$compact_built (build/compact_flow.log)"; \
 	test $$compact_built -eq 0 || { failed=$$((failed + 1)); echo "=== failed: the compact flow"; }; \
@@ -487,11 +497,9 @@ loop-bench-mutants:
 CI_LOG = build/ci
 CI_FUNCTION_STEPS = \
 	"sh scripts/lint.sh" \
+	"$(MAKE) --no-print-directory bench-source" \
 	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function" \
 	"$(MAKE) --no-print-directory loop-bench"
-CI_ECO1_STEPS = \
-	"$(MAKE) --no-print-directory eco1-source" \
-	"signoff run signoff/pollux_prml_loop_freq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco1_function"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
@@ -510,19 +518,18 @@ define ci_group
 	echo "$$passed $$failed" > $(CI_LOG)/$(1).count
 endef
 
-# The patched copy and the SRAM views are shared by the groups, so they are
-# made before the groups start; a failure shows again in the eco1 group.
+# The bench copy and the SRAM views are shared by the groups, so they are
+# made before the groups start; a failure shows again in the function group.
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
-	$(MAKE) --no-print-directory eco1-source $(SRAM_VIEWS) > $(CI_LOG)/shared.log 2>&1; \
+	$(MAKE) --no-print-directory bench-source $(SRAM_VIEWS) > $(CI_LOG)/shared.log 2>&1; \
 	( $(call ci_group,function,$(CI_FUNCTION_STEPS)) ) > $(CI_LOG)/function.log 2>&1 & \
-	( $(call ci_group,eco1,$(CI_ECO1_STEPS)) ) > $(CI_LOG)/eco1.log 2>&1 & \
 	( $(call ci_group,compact,$(CI_COMPACT_STEPS)) ) > $(CI_LOG)/compact.log 2>&1 & \
 	( $(call ci_group,flow,$(CI_FLOW_STEPS)) ) 2>&1 | tee $(CI_LOG)/flow.log; \
 	wait; \
-	cat $(CI_LOG)/function.log $(CI_LOG)/eco1.log $(CI_LOG)/compact.log; \
+	cat $(CI_LOG)/function.log $(CI_LOG)/compact.log; \
 	passed=0; failed=0; \
-	for group in function eco1 compact flow; do \
+	for group in function compact flow; do \
 		test -s $(CI_LOG)/$$group.count || { echo "=== group $$group left no count"; failed=$$((failed + 1)); continue; }; \
 		read group_passed group_failed < $(CI_LOG)/$$group.count; \
 		passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \

@@ -22,12 +22,13 @@
   ],
   "bench": {
     "top": "pollux_prml_tb",
-    "files": ["tb/channel_model.sv", "tb/ring_master.sv", "tb/pollux_prml_tb.sv"],
+    "files": ["build/bench/tb/channel_model.sv", "build/bench/tb/ring_master.sv", "build/bench/tb/pollux_prml_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=dvd4x", "+test=cd24x", "+test=resets", "+test=syncfault", "+test=taps", "+test=loopstep",
-                 "+test=detector", "+test=ring", "+test=testmode", "+test=lmsshift"]
+                 "+test=detector", "+test=ring", "+test=testmode", "+test=lmsshift",
+                 "+test=loopfreq"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pollux_model.py",

@@ -33,6 +33,7 @@ module cfg_regs #(
   input  logic               tag_error,
   input  logic               sync_missed,
   input  logic [15:0]        nco_step,
+  input  logic [15:0]        loop_freq,
   input  logic [15:0]        frame_count,
 
   output logic               tap_write_enable,
@@ -57,6 +58,7 @@ module cfg_regs #(
   localparam logic [7:0] ADDRESS_ADAPT_GAIN  = 8'h04;
   localparam logic [7:0] ADDRESS_NCO_STEP    = 8'h05;
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h06;
+  localparam logic [7:0] ADDRESS_LOOP_FREQ   = 8'h07;
 
   // CROSSINGS
   // The request passes four flops and ring_ready two, so a fall of ring_ready is seen here
@@ -206,6 +208,7 @@ module cfg_regs #(
         ADDRESS_ADAPT_GAIN:  read_value = {8'd0, adapt_gain};
         ADDRESS_NCO_STEP:    read_value = nco_step;
         ADDRESS_FRAME_COUNT: read_value = frame_count;
+        ADDRESS_LOOP_FREQ:   read_value = loop_freq;
         default:             read_value = '0;
       endcase
     end

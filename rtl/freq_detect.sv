@@ -150,6 +150,9 @@ module freq_detect (
   logic [13:0]      peak_age;          // quarters since the peak last grew
   logic             mature;
   logic [14:0]      peak_age_next;
+  logic [13:0]      peak_idle;         // quarters since the peak last grew or a run reached it
+  logic [14:0]      peak_idle_next;
+  logic             stale;
 
   always_comb begin
     if (active_format) begin
@@ -176,7 +179,7 @@ module freq_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_age <= 14'd0;
-    end else if (clear | apply_format | saturated) begin
+    end else if (clear | apply_format | saturated | stale) begin
       peak_age <= 14'd0;
     end else if (crossing & run_plausible & last_plausible & (mark_length > peak_limit)) begin
       peak_age <= 14'd0;
@@ -237,6 +240,24 @@ module freq_detect (
     end
   end
 
+  // While no reference is held, a peak that no run has reached for 16,383 quarters (1.8 frames
+  // at the slowest rate, where a mark's peak is reached every frame) came from noise or a defect
+  // above the marks' reach, and is dropped, so that acquisition starts again on the marks.
+  assign stale = ~reference_valid & (peak_idle == SPACING_LIMIT);
+  assign peak_idle_next = 15'(peak_idle) + 15'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_idle <= 14'd0;
+    end else if (clear | apply_format | saturated | stale) begin
+      peak_idle <= 14'd0;
+    end else if (long_run | (crossing & run_plausible & last_plausible & (mark_length > peak))) begin
+      peak_idle <= 14'd0;
+    end else if (counted) begin
+      peak_idle <= peak_idle_next[14] ? SPACING_LIMIT : peak_idle_next[13:0];
+    end
+  end
+
   // The peak follows each accepted mark, so a slower or faster disc is followed. A CD peak moves
   // half way to each accepted mark, because a single mark stretched by noise would otherwise set
   // a threshold that the next marks miss.
@@ -247,7 +268,7 @@ module freq_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 8'd0;
-    end else if (clear | apply_format | saturated) begin
+    end else if (clear | apply_format | saturated | stale) begin
       peak <= 8'd0;
     end else if (accept) begin
       peak <= active_format ? peak_average : mark_length;

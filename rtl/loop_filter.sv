@@ -10,7 +10,8 @@ module loop_filter (
   input  logic        locked,
   input  logic [3:0]  kp_shift,
   input  logic [3:0]  ki_shift,
-  output logic [15:0] nco_step       // u2.14 ADC samples per channel bit
+  output logic [15:0] nco_step,      // u2.14 ADC samples per channel bit
+  output logic [15:0] loop_freq      // u2.14, integrator without the proportional term
 );
 
   localparam logic [15:0] STEP_RESET = 16'h55A9;            // 140 MS/s over 104.6 Mb/s
@@ -88,6 +89,8 @@ module loop_filter (
       integral <= integral_clamped;
     end
   end
+
+  assign loop_freq = integral[27:12];
 
   // NCO STEP
   always_ff @(posedge step_clk or negedge rst_n) begin

@@ -112,6 +112,7 @@ module pollux_prml #(
   logic        freq_load;
   logic        locked;
   logic [15:0] nco_step;
+  logic [15:0] loop_freq;
   logic        itp_valid;
   logic [9:0]  itp_sample0;
   logic [9:0]  itp_sample1;
@@ -212,7 +213,8 @@ module pollux_prml #(
     .locked      (locked),
     .kp_shift    (kp_shift),
     .ki_shift    (ki_shift),
-    .nco_step    (nco_step)
+    .nco_step    (nco_step),
+    .loop_freq   (loop_freq)
   );
 
   // DETECTOR
@@ -432,6 +434,7 @@ module pollux_prml #(
     .tag_error          (tag_error_in | tag_error_out),
     .sync_missed        (sync_missed),
     .nco_step           (nco_step),
+    .loop_freq          (loop_freq),
     .frame_count        (frame_count),
     .tap_write_enable   (tap_write_enable),
     .tap_write_index    (tap_write_index),

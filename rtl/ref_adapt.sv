@@ -111,6 +111,13 @@ module ref_adapt (
     held1 <= sample1;
   end
 
+  // At REF_SHIFT 0 each update alone sets its level to the sample, so when both samples of a
+  // pair select one level only the newer update is taken; summed, the two would reflect the old
+  // error instead of removing it.
+  logic               same_level_deadbeat;
+
+  assign same_level_deadbeat = update1 && (error_index1 == error_index0) && (ref_shift == 4'd0);
+
   // The first two pairs after reset have no complete history.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +134,7 @@ module ref_adapt (
       select1 <= dec_valid && ref_enable && warm[1] && allowed1;
       update0 <= select0;
       update1 <= select1;
-      apply0 <= update0 ? 12'(1 << error_index0) : 12'd0;
+      apply0 <= (update0 && !same_level_deadbeat) ? 12'(1 << error_index0) : 12'd0;
       apply1 <= update1 ? 12'(1 << error_index1) : 12'd0;
       if (dec_valid) begin
         history <= {history[1:0], dec_bits[0], dec_bits[1]};
@@ -168,7 +175,8 @@ module ref_adapt (
   end
 
   // ACCUMULATORS
-  // Both updates of one level in a pair are added. A ring write wins over an update.
+  // Both updates of one level in a pair are added, except at REF_SHIFT 0 (above). A ring write
+  // wins over an update.
   for (genvar p = 0; p < 12; p++) begin : g_level
     logic               clk_level;
     logic signed [15:0] accumulator;

@@ -121,7 +121,7 @@ module ring_node #(
   // Same map as cfg_regs, so an unmapped address is answered without a request
   always_comb begin
     case (in_data[7:4])
-      4'h0:    address_mapped = in_data[3:0] <= 4'h6;
+      4'h0:    address_mapped = in_data[3:0] <= 4'h7;
       4'h1:    address_mapped = in_data[3:0] != 4'hF;
       4'h2:    address_mapped = in_data[3:0] <= 4'hB;
       default: address_mapped = 1'b0;

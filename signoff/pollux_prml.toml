@@ -12,4 +12,4 @@ gds = "build/flow/db/final.gds"
 [[coverage.exclude]]
 module = "cfg_regs"
 text = ["default: read_value = '0;"]
-reason = "ring_node answers every unmapped address itself with status 84 and raises no request, so a command that reaches cfg_regs outside 0x10-0x1F and 0x20-0x2F is always one of 0x00 to 0x06, each of which has its own case item"
+reason = "ring_node answers every unmapped address itself with status 84 and raises no request, so a command that reaches cfg_regs outside 0x10-0x1F and 0x20-0x2F is always one of 0x00 to 0x07, each of which has its own case item"

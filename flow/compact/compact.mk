@@ -1,6 +1,6 @@
-# COMPACT DERIVATIVE, RELEASE 2.0
-# Release 1.1's function, from the patched copy of the RTL, built by the
-# release flow in its own build folder with the compact floorplan.
+# COMPACT DERIVATIVE
+# The same RTL as the full-size block, built by the release flow in its own
+# build folder with the compact floorplan.
 COMPACT         = build/compact
 COMPACT_BUILD   = $(PROJECT_DIR)/$(COMPACT)/flow
 COMPACT_DB      = $(COMPACT_BUILD)/db
@@ -10,13 +10,13 @@ COMPACT_CORES       ?= 7
 COMPACT_ROUTE_CORES ?= 7
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) HANDOFF=$(COMPACT_HANDOFF) \
 	FLOW_CONFIG=flow/compact/config.mk CONFIG_INPUTS="flow/compact/config.mk flow/compact/floorplan.mk" \
-	FLOORPLAN_FLAGS="$(COMPACT_FLAGS)" VERILOG_FILES="$(ECO1_RTL)" \
+	FLOORPLAN_FLAGS="$(COMPACT_FLAGS)" \
 	NUM_CORES=$(COMPACT_CORES) ROUTE_CORES=$(COMPACT_ROUTE_CORES)
 
 .PHONY: compact compact-compare-orders compact-compare-orders-mutants
 
 # Any stage of the release flow on the derivative: compact-place, compact-views
-compact-%: $(ECO1_STAMPS)/source.done $(SRAM_VIEWS)
+compact-%: $(SRAM_VIEWS)
 	$(COMPACT_MAKE) $*
 
 compact: compact-views compact-final

@@ -1,13 +1,13 @@
 {
   "top": "pollux_prml",
   "files": [
-    "build/eco/loop_freq/src/rtl/clock_gate.sv", "build/eco/loop_freq/src/rtl/sync_2ff.sv", "build/eco/loop_freq/src/rtl/reset_sync.sv",
-    "build/eco/loop_freq/src/rtl/sram_1024x8.sv", "build/eco/loop_freq/src/rtl/sram_256x32.sv",
-    "build/eco/loop_freq/src/rtl/adc_capture.sv", "build/eco/loop_freq/src/rtl/sample_fifo.sv", "build/eco/loop_freq/src/rtl/freq_detect.sv", "build/eco/loop_freq/src/rtl/interpolator.sv",
-    "build/eco/loop_freq/src/rtl/equalizer.sv", "build/eco/loop_freq/src/rtl/tentative_slicer.sv", "build/eco/loop_freq/src/rtl/phase_detect.sv", "build/eco/loop_freq/src/rtl/loop_filter.sv",
-    "build/eco/loop_freq/src/rtl/branch_metric.sv", "build/eco/loop_freq/src/rtl/acs_slice.sv", "build/eco/loop_freq/src/rtl/acs.sv", "build/eco/loop_freq/src/rtl/survivor_mem.sv", "build/eco/loop_freq/src/rtl/traceback.sv",
-    "build/eco/loop_freq/src/rtl/delay_line.sv", "build/eco/loop_freq/src/rtl/ref_adapt.sv", "build/eco/loop_freq/src/rtl/lms_update.sv", "build/eco/loop_freq/src/rtl/demod_out.sv",
-    "build/eco/loop_freq/src/rtl/ring_node.sv", "build/eco/loop_freq/src/rtl/cfg_regs.sv", "build/eco/loop_freq/src/rtl/pollux_prml.sv"
+    "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv",
+    "rtl/sram_1024x8.sv", "rtl/sram_256x32.sv",
+    "rtl/adc_capture.sv", "rtl/sample_fifo.sv", "rtl/freq_detect.sv", "rtl/interpolator.sv",
+    "rtl/equalizer.sv", "rtl/tentative_slicer.sv", "rtl/phase_detect.sv", "rtl/loop_filter.sv",
+    "rtl/branch_metric.sv", "rtl/acs_slice.sv", "rtl/acs.sv", "rtl/survivor_mem.sv", "rtl/traceback.sv",
+    "rtl/delay_line.sv", "rtl/ref_adapt.sv", "rtl/lms_update.sv", "rtl/demod_out.sv",
+    "rtl/ring_node.sv", "rtl/cfg_regs.sv", "rtl/pollux_prml.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,7 +22,7 @@
   ],
   "bench": {
     "top": "pollux_prml_tb",
-    "files": ["build/eco/loop_freq/src/tb/channel_model.sv", "build/eco/loop_freq/src/tb/ring_master.sv", "build/eco/loop_freq/src/tb/pollux_prml_tb.sv"],
+    "files": ["build/bench/tb/channel_model.sv", "build/bench/tb/ring_master.sv", "build/bench/tb/pollux_prml_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
