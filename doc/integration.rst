@@ -271,11 +271,12 @@ reset alone   effect
 ============  =====================================================================
 rst_adc_n     clears the FIFO's write side. Pairs are accepted again once the write
               side sees the reader ready. Registers are kept and RESTARTED is set,
-              and the timing loop reacquires.
+              and the timing loop reacquires from the step of its last hand-over.
 rst_core_n    clears every clk_core flop, the registers included, and the FIFO's
-              write side. Ring frames for this node are answered 0x82 until the
-              core is ready again, 2 to 6 clk_ring cycles after release. No word
-              leaves until the first detected sync mark.
+              write side, and RESTARTED is set once the write side is ready. Ring
+              frames for this node are answered 0x82 until the core is ready
+              again, up to the sixth clk_ring edge after release. No word leaves
+              until the first detected sync mark.
 rst_ring_n    clears the ring node's handshake and answer logic. Frames keep
               passing 8 cycles late, and frames for this node are not answered.
               Registers are kept.

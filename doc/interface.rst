@@ -65,8 +65,10 @@ h = (4, 9, 12, 9, 4), so within +-114.
 A pair is accepted into the sample FIFO while the write side is ready and the
 FIFO is not full. A pair that arrives when the FIFO is full is dropped and sets
 STATUS.FIFO_OVERFLOW. While RUN is 1 the core drains the FIFO faster than the
-ADC fills it at every channel rate below 160 Mb/s, so an overflow then means
-a fault.
+ADC fills it at every channel rate below 160 Mb/s, provided the step of the
+last hand-over was taken below 160 Mb/s, so an overflow then means a fault.
+After the channel has run above 160 Mb/s, the block may not lock again near
+the ceiling until a core reset.
 
 Demodulator word
 ----------------
@@ -138,7 +140,9 @@ A slip of more than 8 bits therefore costs three flywheel frames at the old
 spacing, after which the next mark realigns the words. The output unit
 detects marks 8 bits ahead of the packing point, so the flywheel can still
 restart at position F after waiting to F + 8. It holds 32 bits (16 pairs) of
-look-ahead for this.
+look-ahead for this. FRAME_COUNT and SYNC_MISSED change when the restart is
+decided, up to 24 channel bits before its flagged word leaves, and earlier
+while no pairs arrive.
 
 Register ring
 -------------
@@ -156,8 +160,10 @@ byte  content
 0     node address, this node answers 0x50
 1     command, 0x01 write, 0x00 read
 2     register address
-3     data[15:8], sent as 0x00 on a read and replaced by the node
-4     data[7:0], sent as 0x00 on a read and replaced by the node
+3     data[15:8], sent as 0x00 on a read, replaced by this node only on a
+      read (command 0x00), errors included. A write or an unknown command
+      leaves it as it came.
+4     data[7:0], as byte 3
 5     status, sent as 0x00 and replaced by the addressed node
 ====  ================================================================
 
@@ -256,7 +262,11 @@ Unused bits read 0 and ignore writes. Every other address answers 0x84.
   SYNC_MISSED are set by every event.
 * LOCKED is 1 while the timing loop tracks phase, from the frequency
   detector's hand-over until four accepted sync spacings in a row disagree
-  with the NCO step by more than 1/64.
+  with the NCO step by more than 1/64. On a clean disc the words are right
+  from half a frame after LOCKED rises.
+* A rate step under 1/64 is pulled in by the loop alone, in up to 600 us,
+  with LOCKED at 1 and the words wrong meanwhile. The loop follows a wobble
+  of 0.21% at up to 1 kHz and a drift of 1%/ms without a slip.
 * NCO_STEP is the step in use, proportional term included, so single reads
   scatter by 0.1 to 0.3% with noise while the locked frequency moves far
   less. A limit on the frequency is therefore judged on a mean of several
@@ -289,7 +299,7 @@ CONTROL
 * RUN = 0 stops the interpolator and holds frequency acquisition at its
   start, with LOCKED at 0. The core keeps reading the sample FIFO and drops
   every pair, so a stopped detector never sets FIFO_OVERFLOW. Setting RUN
-  again restarts acquisition.
+  again restarts acquisition from the step of the last hand-over.
 * FORMAT is taken by the output unit at each restart (an accepted mark or a
   flywheel restart) and, until the first accepted mark after a core reset, at
   once. The
@@ -318,7 +328,9 @@ port                  rst_adc_n alone             rst_core_n alone            rs
                                                   answered 0x82               not answered
 ``ring_out_*``        no effect                   every frame leaves 8        every frame leaves 8
                                                   cycles later                cycles later, unchanged
-registers             kept, RESTARTED set         all to reset values         kept
+registers             kept, RESTARTED set         all to reset values, then   kept
+                                                  RESTARTED set once the
+                                                  write side is ready
 ====================  ==========================  ==========================  ==========================
 
 * The write side of the sample FIFO leaves reset through its own reset
@@ -336,7 +348,7 @@ registers             kept, RESTARTED set         all to reset values         ke
   from before it. The output unit keeps its frame position, so up to three
   flywheel restarts (with SYNC_MISSED) can follow before the search reopens
   and the next mark realigns the words. The timing loop reacquires from the
-  start, and LOCKED is 0 until it hands over.
+  step of its last hand-over, and LOCKED is 0 until it hands over.
 * The ring node's forwarding path has no reset, so frames pass unchanged while
   rst_ring_n is low, and a frame whose byte 0 is sampled at the first clk_ring
   edge after release is served. At power-up ``ring_out`` is undefined until 9
@@ -345,7 +357,9 @@ registers             kept, RESTARTED set         all to reset values         ke
   clk_core cycles after rst_ring_n falls, and no later. Any other request
   pending at rst_ring_n is dropped.
 * After rst_core_n is released the node answers 0x82 until it sees the core
-  ready again, 2 to 6 clk_ring cycles later. The core becomes ready only after
+  ready again. Counting clk_ring edges from the release, a frame whose byte 2
+  is taken at the first edge is answered 0x82, at the second to sixth 0x82 or
+  0x81, and from the seventh 0x81. The core becomes ready only after
   it has seen ring_ready low and the request low, so no request taken before a
   core reset is served after it. A frame already taken when a core reset
   arrives is answered 0x83, or 0x81 if its answer was already in, and the
@@ -366,8 +380,8 @@ update of one register in       over a W1C clear of a sticky bit
 one cycle
 ring read and hardware          the order is free, the read returns the value of one
 update of one register          cycle, before or after the update, and never a mix
-two level updates of one        both are applied, summed
-level in one pair
+two level updates of one        both are applied, summed, except at REF_SHIFT 0, where
+level in one pair               only the newer sample's update is applied
 ring write to a level and       the ring write wins, the update of that cycle is lost
 its adaptation
 ring write to a tap during      the ring write wins for that tap, and the other adapted

@@ -328,19 +328,27 @@ of it, since data never hold two 11T runs in a row. A candidate counts only
 once that peak has held for one frame, so that it comes from a mark.
 
 A spacing between candidates is accepted within 1/16 of the spacing that the
-mark's own run predicts (1488/14 of it for DVD, 588/22 of the run pair for CD).
-At 4x DVD a frame is 1991 ADC samples, so a hidden mark (3982) or a false
+mark's own run predicts (1488/14 of it for DVD, 588/22 of the run pair for
+CD). At 4x DVD a frame is 1991 ADC samples, so a hidden mark (3982) or a false
 14T (about half a frame) falls outside the window. A shorter spacing is
 ignored and a longer one becomes the new reference. The counter saturates, so
-a blank stretch cannot wrap it. After two accepted spacings in a row that
-agree within 1/256, the detector loads the step and the loop integrator and
-hands over (LOCKED rises). It never writes the step while locked. Four
-accepted spacings in a row more than 1/64 away from the NCO step unlock it. A
-format change applies at the next candidate and restarts acquisition.
+a blank stretch cannot wrap it, and a reference whose counter saturates is
+dropped. While no reference is held, a peak that no run has reached for 16,383
+quarter samples is dropped as well. A mark reaches its peak once a frame,
+under 9,000 quarter samples apart at every supported rate, so only a peak set
+by noise or a defect above the marks' reach is dropped, and acquisition starts
+again on the marks. After two accepted spacings in a row that agree within
+1/256, the detector loads the step and the loop integrator and hands over
+(LOCKED rises). It never writes the step while locked. Four accepted spacings
+in a row more than 1/64 away from the NCO step unlock it. A format change
+applies at the next candidate and restarts acquisition.
 
-The step resets to 1.338 samples a bit (4x DVD). Hand-over takes about five
-frames at 4x DVD. The reference model locks in 3,500 to 4,240 cycles at 4x
-DVD, 1,020 to 1,270 at 24x CD and 1,555 to 2,040 at 159.84 Mb/s.
+The step resets to 1.338 samples a bit (4x DVD). Hand-over comes at most
+eight frames after acquisition starts on a clean disc, about five frames at
+4x DVD, 24x CD and 159.84 Mb/s. Acquisition covers channel rates from 93 to
+160 Mb/s, and other rates are not supported. The plausible-run windows set
+the bottom of the range, since the CD mark's 11T runs leave them below about
+91 Mb/s and the DVD mark's 14T run below about 89 Mb/s.
 
 Detector
 --------
@@ -454,7 +462,11 @@ update is round((64 y - level) / 2^REF_SHIFT), saturated to 16 bits. This
 follows "Improved partial response maximum likelihood method combining
 modulation code" (Section 2.3) and lets the detector follow mark-edge shift on
 recordable discs. When both samples of a pair select the same level, both
-updates are taken from the old value and summed. A pattern that the trellis
+updates are taken from the old value and summed, so at REF_SHIFT 1 the level
+lands on the mean of the two samples, to within one accumulator unit. At
+REF_SHIFT 0 each update alone sets the level to its sample, and such a pair
+takes only the newer sample's update, because the sum would reflect the old
+error instead of removing it. A pattern that the trellis
 does not allow (possible where two decoded blocks join) updates nothing. A
 level changes on the fourth clock edge after the final bits arrive, and the
 first two pairs after reset update nothing, since their history is

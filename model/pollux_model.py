@@ -175,6 +175,7 @@ class FreqDetect:
         self.threshold = 0
         self.peak_limit = 0
         self.peak_age = 0
+        self.peak_idle = 0
         self.since = 0
         self.ref_valid = False
         self.ref_length = 0
@@ -241,6 +242,8 @@ class FreqDetect:
         mature = self.peak_age >= self.FRAME[self.active]
         candidate = long_run and mature
         saturated = self.ref_valid and self.since == self.LIMIT
+        stale = not self.ref_valid and self.peak_idle == self.LIMIT
+        peak_grows = crossing and run_plausible and (run_length & 0x7F) > self.peak
         spacing_sum = self.since + offset
         spacing = self.LIMIT if (spacing_sum < 0 or spacing_sum > self.LIMIT) else spacing_sum
         too_short = self.ref_valid and spacing < self.window_low
@@ -274,12 +277,20 @@ class FreqDetect:
         elif self.in_valid:
             self.run_count = min(self.run_count + 8, 0xFF)
 
-        if apply_format or saturated:
+        if apply_format or saturated or stale:
             self.peak_age = 0
         elif crossing and run_plausible and run_length > self.peak_limit:
             self.peak_age = 0
         elif self.in_valid:
             self.peak_age = min(self.peak_age + 8, self.LIMIT)
+
+        # A peak that no run has reached for LIMIT quarters while no reference is held is dropped.
+        if apply_format or saturated or stale:
+            self.peak_idle = 0
+        elif long_run or peak_grows:
+            self.peak_idle = 0
+        elif self.in_valid:
+            self.peak_idle = min(self.peak_idle + 8, self.LIMIT)
 
         old_peak = self.peak
         old_ref_length = self.ref_length
@@ -296,11 +307,11 @@ class FreqDetect:
         elif self.in_valid:
             self.since = min(self.since + 8, self.LIMIT)
 
-        if apply_format or saturated:
+        if apply_format or saturated or stale:
             self.peak = 0
         elif accept:
             self.peak = (self.last_run & 0x7F) if (cd and self.last_run > run_length) else (run_length & 0x7F)
-        elif crossing and run_plausible and (run_length & 0x7F) > self.peak:
+        elif peak_grows:
             self.peak = run_length & 0x7F
 
         if cd:
@@ -539,10 +550,13 @@ def lms_update(coef, window, y0, y1, index0, index1, atoms, shift, residue_bits=
 
 
 def ref_update(level_acc, y0, y1, index0, index1, shift):
-    """Both updates of a pair are computed from the old levels and added."""
+    """Both updates of a pair are computed from the old levels and added. At shift 0 one update
+    alone sets its level to the sample, so when both samples select one level only the newer
+    update is taken."""
     d0 = rshift_round((y0 << 6) - level_acc[index0], shift)
     d1 = rshift_round((y1 << 6) - level_acc[index1], shift)
-    level_acc[index0] = sat(level_acc[index0] + d0, 16)
+    if shift != 0 or index0 != index1:
+        level_acc[index0] = sat(level_acc[index0] + d0, 16)
     level_acc[index1] = sat(level_acc[index1] + d1, 16)
 
 
