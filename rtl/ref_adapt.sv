@@ -22,8 +22,6 @@ module ref_adapt (
   };
 
   logic               clk_index;
-  logic               clk_error;
-  logic               clk_step;
   logic [3:0]         history;         // four previous final bits, [0] newest
   logic [1:0]         warm;
   logic [3:0]         index0_next;
@@ -37,20 +35,17 @@ module ref_adapt (
   logic [3:0]         index1;
   logic [9:0]         held0;
   logic [9:0]         held1;
-  logic signed [15:0] chosen0;         // level of the decided pattern
-  logic signed [15:0] chosen1;
-
-  logic               update0;
-  logic               update1;
-  logic signed [16:0] error0;
-  logic signed [16:0] error1;
-  logic [3:0]         error_index0;
-  logic [3:0]         error_index1;
-
-  logic [11:0]        apply0;          // one-hot level selects of the deltas
-  logic [11:0]        apply1;
+  logic [18:0]        target0;         // 64 y plus half a step
+  logic [18:0]        target1;
+  logic signed [15:0] current0;        // level of the decided pattern as it stands
+  logic signed [15:0] current1;
+  logic [18:0]        rounded0;
+  logic [18:0]        rounded1;
   logic signed [16:0] delta0;
   logic signed [16:0] delta1;
+  logic               same_level_deadbeat;
+  logic [11:0]        apply0;          // one-hot level selects of the deltas
+  logic [11:0]        apply1;
   logic [18:0]        half;
 
   logic signed [15:0] level [12];
@@ -105,18 +100,9 @@ module ref_adapt (
   always_ff @(posedge clk_index) begin
     index0 <= index0_next;
     index1 <= index1_next;
-    chosen0 <= level[index0_next];
-    chosen1 <= level[index1_next];
     held0 <= sample0;
     held1 <= sample1;
   end
-
-  // At REF_SHIFT 0 each update alone sets its level to the sample, so when both samples of a
-  // pair select one level only the newer update is taken; summed, the two would reflect the old
-  // error instead of removing it.
-  logic               same_level_deadbeat;
-
-  assign same_level_deadbeat = update1 && (error_index1 == error_index0) && (ref_shift == 4'd0);
 
   // The first two pairs after reset have no complete history.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,17 +111,9 @@ module ref_adapt (
       warm <= '0;
       select0 <= 1'b0;
       select1 <= 1'b0;
-      update0 <= 1'b0;
-      update1 <= 1'b0;
-      apply0 <= '0;
-      apply1 <= '0;
     end else begin
       select0 <= dec_valid && ref_enable && warm[1] && allowed0;
       select1 <= dec_valid && ref_enable && warm[1] && allowed1;
-      update0 <= select0;
-      update1 <= select1;
-      apply0 <= (update0 && !same_level_deadbeat) ? 12'(1 << error_index0) : 12'd0;
-      apply1 <= update1 ? 12'(1 << error_index1) : 12'd0;
       if (dec_valid) begin
         history <= {history[1:0], dec_bits[0], dec_bits[1]};
         warm <= {warm[0], 1'b1};
@@ -143,36 +121,27 @@ module ref_adapt (
     end
   end
 
-  // ERROR
-  clock_gate u_gate_error (
-    .clk         (clk),
-    .enable      (select0 | select1),
-    .test_enable (scan_en),
-    .gated_clk   (clk_error)
-  );
-
-  always_ff @(posedge clk_error) begin
-    error0 <= 17'(prefix_add(19'(signed'({held0, 6'b000000})), ~19'(chosen0), 1'b1));
-    error1 <= 17'(prefix_add(19'(signed'({held1, 6'b000000})), ~19'(chosen1), 1'b1));
-    error_index0 <= index0;
-    error_index1 <= index1;
-  end
-
-  // STEP SIZE
-  // Half a step is added before the shift, so that the levels carry no rounding bias.
+  // UPDATE
+  // Each update is computed from the level it is added to, in the cycle after the decision, so
+  // that a pattern decided in consecutive pairs sees the updates of the pairs before it. Half a
+  // step is added before the shift, so that the levels carry no rounding bias.
   assign half = (19'd1 << ref_shift) >> 1;
+  assign target0 = prefix_add(19'(signed'({held0, 6'b000000})), half, 1'b0);
+  assign target1 = prefix_add(19'(signed'({held1, 6'b000000})), half, 1'b0);
 
-  clock_gate u_gate_step (
-    .clk         (clk),
-    .enable      (update0 | update1),
-    .test_enable (scan_en),
-    .gated_clk   (clk_step)
-  );
+  assign current0 = level[index0];
+  assign current1 = level[index1];
+  assign rounded0 = prefix_add(target0, ~19'(current0), 1'b1);
+  assign rounded1 = prefix_add(target1, ~19'(current1), 1'b1);
+  assign delta0 = 17'(signed'(rounded0) >>> ref_shift);
+  assign delta1 = 17'(signed'(rounded1) >>> ref_shift);
 
-  always_ff @(posedge clk_step) begin
-    delta0 <= 17'(signed'(prefix_add(19'(error0), half, 1'b0)) >>> ref_shift);
-    delta1 <= 17'(signed'(prefix_add(19'(error1), half, 1'b0)) >>> ref_shift);
-  end
+  // At REF_SHIFT 0 each update alone sets its level to the sample, so when both samples of a
+  // pair select one level only the newer update is taken; summed, the two would reflect the old
+  // error instead of removing it.
+  assign same_level_deadbeat = select1 && (index1 == index0) && (ref_shift == 4'd0);
+  assign apply0 = (select0 && !same_level_deadbeat) ? 12'(1 << index0) : 12'd0;
+  assign apply1 = select1 ? 12'(1 << index1) : 12'd0;
 
   // ACCUMULATORS
   // Both updates of one level in a pair are added, except at REF_SHIFT 0 (above). A ring write
