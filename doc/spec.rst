@@ -461,22 +461,23 @@ level moves toward the delayed equalizer output. In accumulator units the
 update is round((64 y - level) / 2^REF_SHIFT), saturated to 16 bits. This
 follows "Improved partial response maximum likelihood method combining
 modulation code" (Section 2.3) and lets the detector follow mark-edge shift on
-recordable discs. A pair's updates are computed in the cycle after its
-decision from the levels as they stand, with every earlier pair's update
-already in them, and are added at the end of that cycle. A pattern decided in
-consecutive pairs therefore moves its level as one update after another would.
-When both samples of a pair select the same level, both updates are taken
-from the level before the pair and summed, so at REF_SHIFT 1 the level lands
-on the mean of the two samples, to within one accumulator unit. At REF_SHIFT 0
-one update alone moves the level by its whole error, and such a pair takes
-only the newer sample's update, because the sum would reflect the old error
-instead of removing it. At every REF_SHIFT a level thus stays within the
-spread of the recent samples of its pattern. A pattern that the trellis does
-not allow (possible where two decoded blocks join) updates nothing. A level
-changes on the second clock edge after the final bits arrive, and the first
-two pairs after reset update nothing, since their history is incomplete. The
-levels adapt only while REF_EN and LOCKED are both 1, since decisions taken
-while the rate is still wrong pull them away. The reset REF_SHIFT is 8.
+recordable discs. A pair's updates are computed from the levels with every
+earlier pair's update in them. A level is read three clock edges before its
+update lands, so the updates of the two pairs ahead, still in flight, are
+taken off the error. A pattern decided in consecutive pairs therefore moves
+its level as one update after another would. When both samples of a pair
+select the same level, both updates are taken from the level before the pair
+and summed, so at REF_SHIFT 1 the level lands on the mean of the two samples,
+to within one accumulator unit. At REF_SHIFT 0 one update alone moves the
+level by its whole error, and such a pair takes only the newer sample's
+update, because the sum would reflect the old error instead of removing it. At
+every REF_SHIFT a level thus stays within the spread of the recent samples of
+its pattern. A pattern that the trellis does not allow (possible where two
+decoded blocks join) updates nothing. A level changes on the fourth clock edge
+after the final bits arrive, and the first two pairs after reset update
+nothing, since their history is incomplete. The levels adapt only while REF_EN
+and LOCKED are both 1, since decisions taken while the rate is still wrong
+pull them away. The reset REF_SHIFT is 8.
 
 Equalizer adaptation
 ~~~~~~~~~~~~~~~~~~~~

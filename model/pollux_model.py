@@ -550,9 +550,9 @@ def lms_update(coef, window, y0, y1, index0, index1, atoms, shift, residue_bits=
 
 
 def ref_update(level_acc, y0, y1, index0, index1, shift):
-    """Both updates of a pair are computed from the old levels and added. At shift 0 one update
-    alone sets its level to the sample, so when both samples select one level only the newer
-    update is taken."""
+    """Both updates of a pair are computed from the levels as they stand after the previous pair
+    and added. At shift 0 one update alone sets its level to the sample, so when both samples
+    select one level only the newer update is taken."""
     d0 = rshift_round((y0 << 6) - level_acc[index0], shift)
     d1 = rshift_round((y1 << 6) - level_acc[index1], shift)
     if shift != 0 or index0 != index1:

@@ -22,6 +22,8 @@ module ref_adapt (
   };
 
   logic               clk_index;
+  logic               clk_error;
+  logic               clk_step;
   logic [3:0]         history;         // four previous final bits, [0] newest
   logic [1:0]         warm;
   logic [3:0]         index0_next;
@@ -37,15 +39,29 @@ module ref_adapt (
   logic [9:0]         held1;
   logic [18:0]        target0;         // 64 y plus half a step
   logic [18:0]        target1;
-  logic signed [15:0] current0;        // level of the decided pattern as it stands
+  logic signed [15:0] current0;        // level as read, without the updates in flight
   logic signed [15:0] current1;
-  logic [18:0]        rounded0;
-  logic [18:0]        rounded1;
-  logic signed [16:0] delta0;
-  logic signed [16:0] delta1;
+  logic [18:0]        partial0;
+  logic [18:0]        partial1;
+
+  logic               update0;
+  logic               update1;
+  logic signed [18:0] error0;          // error before the update of the pair ahead
+  logic signed [18:0] error1;
+  logic [3:0]         error_index0;
+  logic [3:0]         error_index1;
+  logic [18:0]        settled0;
+  logic [18:0]        settled1;
   logic               same_level_deadbeat;
+
+  logic               taken0;          // the deltas of the pair that lands this cycle
+  logic               taken1;
+  logic [3:0]         delta_index0;
+  logic [3:0]         delta_index1;
   logic [11:0]        apply0;          // one-hot level selects of the deltas
   logic [11:0]        apply1;
+  logic signed [16:0] delta0;
+  logic signed [16:0] delta1;
   logic [18:0]        half;
 
   logic signed [15:0] level [12];
@@ -86,6 +102,17 @@ module ref_adapt (
     prefix_add = (left ^ right) ^ {group_generate[17:0], carry_in};
   endfunction
 
+  // Sum minus two terms: a + ~b + ~c + 2 through one carry-save level, the two ones in the free
+  // carry bit and the carry in
+  function automatic logic [18:0] subtract_two(input logic [18:0] left, input logic [18:0] first,
+                                               input logic [18:0] second);
+    logic [18:0] partial;
+    logic [18:0] carry;
+    partial = left ^ ~first ^ ~second;
+    carry = {(left[17:0] & ~first[17:0]) | (left[17:0] & ~second[17:0]) | (~first[17:0] & ~second[17:0]), 1'b1};
+    subtract_two = prefix_add(partial, carry, 1'b1);
+  endfunction
+
   // PATTERN
   assign {allowed0, index0_next} = pattern_index({history, dec_bits[0]});
   assign {allowed1, index1_next} = pattern_index({history[2:0], dec_bits[0], dec_bits[1]});
@@ -111,9 +138,21 @@ module ref_adapt (
       warm <= '0;
       select0 <= 1'b0;
       select1 <= 1'b0;
+      update0 <= 1'b0;
+      update1 <= 1'b0;
+      taken0 <= 1'b0;
+      taken1 <= 1'b0;
+      apply0 <= '0;
+      apply1 <= '0;
     end else begin
       select0 <= dec_valid && ref_enable && warm[1] && allowed0;
       select1 <= dec_valid && ref_enable && warm[1] && allowed1;
+      update0 <= select0;
+      update1 <= select1;
+      taken0 <= update0 && !same_level_deadbeat;
+      taken1 <= update1;
+      apply0 <= (update0 && !same_level_deadbeat) ? 12'(1 << error_index0) : 12'd0;
+      apply1 <= update1 ? 12'(1 << error_index1) : 12'd0;
       if (dec_valid) begin
         history <= {history[1:0], dec_bits[0], dec_bits[1]};
         warm <= {warm[0], 1'b1};
@@ -121,27 +160,66 @@ module ref_adapt (
     end
   end
 
-  // UPDATE
-  // Each update is computed from the level it is added to, in the cycle after the decision, so
-  // that a pattern decided in consecutive pairs sees the updates of the pairs before it. Half a
-  // step is added before the shift, so that the levels carry no rounding bias.
+  // ERROR
+  // Every update is computed from the level that it is added to. A level is read two cycles
+  // before the update lands, so the deltas of the two pairs ahead, which land in between, are
+  // taken off the error: the pair that lands in the read cycle here, the next one in the cycle
+  // after. Half a step is added before the shift, so that the levels carry no rounding bias.
   assign half = (19'd1 << ref_shift) >> 1;
   assign target0 = prefix_add(19'(signed'({held0, 6'b000000})), half, 1'b0);
   assign target1 = prefix_add(19'(signed'({held1, 6'b000000})), half, 1'b0);
 
   assign current0 = level[index0];
   assign current1 = level[index1];
-  assign rounded0 = prefix_add(target0, ~19'(current0), 1'b1);
-  assign rounded1 = prefix_add(target1, ~19'(current1), 1'b1);
-  assign delta0 = 17'(signed'(rounded0) >>> ref_shift);
-  assign delta1 = 17'(signed'(rounded1) >>> ref_shift);
+
+  function automatic logic [18:0] landing(input logic [3:0] index, input logic taken,
+                                          input logic [3:0] delta_index, input logic signed [16:0] delta);
+    landing = (taken && (delta_index == index)) ? 19'(delta) : 19'd0;
+  endfunction
+
+  assign partial0 = subtract_two(target0, landing(index0, taken0, delta_index0, delta0),
+                                 landing(index0, taken1, delta_index1, delta1));
+  assign partial1 = subtract_two(target1, landing(index1, taken0, delta_index0, delta0),
+                                 landing(index1, taken1, delta_index1, delta1));
+
+  clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (select0 | select1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_error)
+  );
+
+  always_ff @(posedge clk_error) begin
+    error0 <= prefix_add(partial0, ~19'(current0), 1'b1);
+    error1 <= prefix_add(partial1, ~19'(current1), 1'b1);
+    error_index0 <= index0;
+    error_index1 <= index1;
+  end
+
+  // STEP SIZE
+  assign settled0 = subtract_two(error0, landing(error_index0, taken0, delta_index0, delta0),
+                                 landing(error_index0, taken1, delta_index1, delta1));
+  assign settled1 = subtract_two(error1, landing(error_index1, taken0, delta_index0, delta0),
+                                 landing(error_index1, taken1, delta_index1, delta1));
 
   // At REF_SHIFT 0 each update alone sets its level to the sample, so when both samples of a
   // pair select one level only the newer update is taken; summed, the two would reflect the old
   // error instead of removing it.
-  assign same_level_deadbeat = select1 && (index1 == index0) && (ref_shift == 4'd0);
-  assign apply0 = (select0 && !same_level_deadbeat) ? 12'(1 << index0) : 12'd0;
-  assign apply1 = select1 ? 12'(1 << index1) : 12'd0;
+  assign same_level_deadbeat = update1 && (error_index1 == error_index0) && (ref_shift == 4'd0);
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (update0 | update1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_step)
+  );
+
+  always_ff @(posedge clk_step) begin
+    delta0 <= 17'(signed'(settled0) >>> ref_shift);
+    delta1 <= 17'(signed'(settled1) >>> ref_shift);
+    delta_index0 <= error_index0;
+    delta_index1 <= error_index1;
+  end
 
   // ACCUMULATORS
   // Both updates of one level in a pair are added, except at REF_SHIFT 0 (above). A ring write
