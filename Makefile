@@ -422,7 +422,9 @@ SIGNOFF_STEPS = \
 		--log-dir build/ownchecks/clock_report" \
 	"python3 scripts/check_floorplan.py $(DB)/place.odb" \
 	"$(MAKE) --no-print-directory loop-bench" \
-	"$(MAKE) --no-print-directory loop-bench-mutants"
+	"$(MAKE) --no-print-directory loop-bench-mutants" \
+	"$(MAKE) --no-print-directory ref-adapt-check" \
+	"$(MAKE) --no-print-directory ref-adapt-check-mutants"
 COMPACT_SIGNOFF_OUT = build/signoff/pollux_prml_compact
 COMPACT_SIGNOFF_RUN = signoff run signoff/pollux_prml_compact.toml -j $(COMPACT_CORES) --out $(COMPACT_SIGNOFF_OUT) \
 	$(SIGNOFF_FLAGS)
@@ -491,6 +493,31 @@ loop-bench-mutants:
 		fi; \
 	done
 
+# REFERENCE LEVEL CHECK
+# ref_adapt against the model's pair update on random decided pairs, with
+# every level compared after every edge. Each broken copy in tests/cases must
+# fail it.
+REF_ADAPT_CHECK = build/ref_adapt
+.PHONY: ref-adapt-check ref-adapt-check-mutants
+ref-adapt-check:
+	python3 tests/ref_adapt/check.py --work $(REF_ADAPT_CHECK)/base
+
+ref-adapt-check-mutants:
+	@for case in tests/cases/ref_adapt_*.sed; do \
+		name=$$(basename $$case .sed); \
+		mkdir -p $(REF_ADAPT_CHECK)/$$name; \
+		sed -f $$case rtl/ref_adapt.sv > $(REF_ADAPT_CHECK)/$$name/ref_adapt.sv; \
+		if cmp -s rtl/ref_adapt.sv $(REF_ADAPT_CHECK)/$$name/ref_adapt.sv; then \
+			echo "mutant $$name: the case changes nothing"; exit 1; \
+		fi; \
+		if python3 tests/ref_adapt/check.py --rtl $(REF_ADAPT_CHECK)/$$name/ref_adapt.sv \
+				--work $(REF_ADAPT_CHECK)/$$name > $(REF_ADAPT_CHECK)/$$name.log 2>&1; then \
+			echo "mutant $$name: not caught"; exit 1; \
+		else \
+			echo "mutant $$name: caught: $$(grep -m1 '^FAIL' $(REF_ADAPT_CHECK)/$$name.log)"; \
+		fi; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, each group in order. Every step
 # runs even when an earlier one failed, and the last line counts them.
@@ -499,7 +526,9 @@ CI_FUNCTION_STEPS = \
 	"sh scripts/lint.sh" \
 	"$(MAKE) --no-print-directory bench-source" \
 	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function" \
-	"$(MAKE) --no-print-directory loop-bench"
+	"$(MAKE) --no-print-directory loop-bench" \
+	"$(MAKE) --no-print-directory ref-adapt-check" \
+	"$(MAKE) --no-print-directory ref-adapt-check-mutants"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
