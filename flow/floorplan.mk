@@ -3,6 +3,9 @@
 # netlist; placement growth is what repair adds between scan replacement and
 # detailed placement.
 export TARGET_UTILIZATION = 48
+# The die was frozen at RTL freeze at this size, so a later RTL keeps it and
+# the starting utilization follows from its cells.
+export FROZEN_DIE_UM = 2649.28 1324.64
 export PLACE_GROWTH_PCT   = 0
 -include $(BUILD_DIR)/floorplan_size.mk
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl

@@ -47,6 +47,15 @@ set placed_area [expr {($cell_area + $scan_area) * $growth}]
 proc outline {core_area} {
     global row_um site_um margin_x margin_y
     set best {}
+    # A frozen die is kept as it is, and the utilization follows from it.
+    if {[info exists ::env(FROZEN_DIE_UM)] && [llength $::env(FROZEN_DIE_UM)] == 2} {
+        lassign $::env(FROZEN_DIE_UM) die_width die_height
+        set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_um) * $row_um}]
+        set sites [expr {int(($die_width - 2.0 * $margin_x) / $site_um)}]
+        set core_width [expr {$sites * $site_um}]
+        set x0 [expr {round(($die_width - $core_width) / 2.0 / $site_um) * $site_um}]
+        return [list $die_width $die_height $x0 $margin_y [expr {$x0 + $core_width}] [expr {$margin_y + $core_height}]]
+    }
     # (2 Hd - 2 mx) (Hd - 2 my) = core area, solved for the die height Hd
     set b [expr {-(2.0 * $margin_x + 4.0 * $margin_y)}]
     set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
@@ -112,7 +121,11 @@ lappend lines [format "placed total                      %12.1f um2" $used]
 lappend lines [format "core at %.1f%%                     %12.1f um2" [expr {100.0 * $target}] [expr {$used / $target}]]
 lappend lines [format "core (rows, sites)       %.2f x %.2f um = %.1f um2, %.2f%%" $core_width $core_height \
     [expr {$core_width * $core_height}] [expr {100.0 * $used / ($core_width * $core_height)}]]
-lappend lines [format "die (2:1)                %.2f x %.2f um" $die_width $die_height]
+if {[info exists ::env(FROZEN_DIE_UM)] && [llength $::env(FROZEN_DIE_UM)] == 2} {
+    lappend lines [format "die (2:1, frozen)        %.2f x %.2f um" $die_width $die_height]
+} else {
+    lappend lines [format "die (2:1)                %.2f x %.2f um" $die_width $die_height]
+}
 foreach line $lines {
     puts "floorplan_size: $line"
 }

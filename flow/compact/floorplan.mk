@@ -2,6 +2,7 @@
 # The outline is sized from the synthesized netlist as in release 1.0, at the
 # compact utilization.
 export TARGET_UTILIZATION = 60
+export FROZEN_DIE_UM =
 
 # MACROS AND PINS
 # The edge channels carry only the write-side nets, at most 42 for a delay
