@@ -1,5 +1,5 @@
 diff --git a/tb/pollux_prml_tb.sv b/tb/pollux_prml_tb.sv
-index dbdff38..de314b7 100644
+index dbdff38..ac9dd53 100644
 --- a/tb/pollux_prml_tb.sv
 +++ b/tb/pollux_prml_tb.sv
 @@ -631,6 +631,8 @@ module pollux_prml_tb;
@@ -90,7 +90,7 @@ index dbdff38..de314b7 100644
      logic [15:0] value;
      int level;
      write_levels(level_set, y);
-@@ -2767,6 +2800,75 @@ module pollux_prml_tb;
+@@ -2767,6 +2800,135 @@ module pollux_prml_tb;
      wait_frames(minimum_frames);
    endtask
  
@@ -163,10 +163,70 @@ index dbdff38..de314b7 100644
 +    end_run();
 +  endtask
 +
++  // TEST: LEVELS
++  // A clean disc at full rate, where a long mark holds 00000 or 11111 for up to five pairs in a
++  // row. At REF_SHIFT 0 and then 1, LEVEL[0] and LEVEL[11] are read every half frame and must stay
++  // near the ideal, and every word is judged.
++  localparam int LEVEL_READS = 16;
++  localparam int LEVEL_SETTLE_FRAMES = 20;
++
++  // At REF_SHIFT 0 a level holds the latest sample of its pattern. On this disc, once the taps
++  // have settled, the samples of 00000 and 11111 lie within 21 units of the ideal, so the limit
++  // leaves 3 units above that spread. Updates computed from a level three pairs old overshoot on
++  // long marks, often by 40 units or more.
++  localparam real LEVEL_LIMIT = 24.0;
++
++  task automatic level_reads(input logic [15:0] gain, input string label);
++    int patterns [2] = '{0, 11};
++    logic [15:0] value;
++    real start;
++    real wait_ns;
++    real worst = 0.0;
++    write_register(REG_ADAPT_GAIN, gain);
++    expect_register(REG_ADAPT_GAIN, gain, $sformatf("after a write of ADAPT_GAIN %h", gain));
++    wait_frames(2);
++
++    start = $realtime;
++    for (int n = 0; n < LEVEL_READS; n++) begin
++      wait_ns = start + n * frame_ns() / 2.0 - $realtime;
++      if (wait_ns > 0.0) #(wait_ns);
++      foreach (patterns[i]) begin
++        int p = patterns[i];
++        real distance;
++        read_register(REG_LEVEL + 8'(p), value);
++        distance = magnitude(real'($signed(value)) / 64.0 - TARGET_LEVEL[p]);
++        if (distance > worst) worst = distance;
++        if (distance > LEVEL_LIMIT)
++          report_error($sformatf("%s, read %0d: LEVEL[%0d] reads %h, %0.1f units from %0d x 64", label, n, p, value,
++                                 distance, TARGET_LEVEL[p]));
++      end
++    end
++    $display("FIGURE level_worst_units_%s %0.1f", label, worst);
++  endtask
++
++  // The taps settle about 150 us after reset at this rate, and until then the samples of 00000 and
++  // 11111 spread up to 55 units, so the reads wait LEVEL_SETTLE_FRAMES at the reset REF_SHIFT.
++  task automatic test_levels();
++    minimum_frames = LEVEL_SETTLE_FRAMES + LEVEL_READS + 2;
++    watchdog_us = 600.0;
++    acquisition_bits = 12000.0;
++    set_channel(RATE_FULL, 0, 1.32, 7);
++    u_channel.mark_shift = 0.0;
++    u_channel.noise_rms = 0.0;
++    power_up();
++    wait_aligned();
++    expect_status(16'h0001 << STATUS_LOCKED, 16'h0001 << STATUS_LOCKED, "once the words match");
++    wait_frames(LEVEL_SETTLE_FRAMES);
++    level_reads(16'h0002, "shift0");
++    level_reads(16'h0012, "shift1");
++    $display("FIGURE level_reads %0d", LEVEL_READS);
++    end_run();
++  endtask
++
  `ifdef LOOP_PROBES
    // LOOP PROBES
    // These blocks read signals inside the design, which the sign-off bench must not do and which
-@@ -3213,11 +3315,7 @@ module pollux_prml_tb;
+@@ -3213,11 +3375,7 @@ module pollux_prml_tb;
  `endif
  
    // TEST SELECTION
@@ -179,16 +239,17 @@ index dbdff38..de314b7 100644
      case (test_name)
        "workload": test_workload();
        "dvd4x": test_dvd4x();
-@@ -3231,6 +3329,8 @@ module pollux_prml_tb;
+@@ -3231,6 +3389,9 @@ module pollux_prml_tb;
        "testmode": test_testmode();
        "lmsshift": test_lmsshift();
        "loopfreq": test_loopfreq();
 +      "blank": test_blank();
 +      "refshift": test_refshift();
++      "levels": test_levels();
  `ifdef LOOP_PROBES
        "loopclamp": test_loopclamp();
        "latency": test_latency();
-@@ -3247,6 +3347,29 @@ module pollux_prml_tb;
+@@ -3247,6 +3408,29 @@ module pollux_prml_tb;
          end_run();
        end
      endcase
