@@ -34,8 +34,10 @@ global_route -start_incremental
 
 # CLOCK LEAVES
 # A clk_core leaf whose registers lie far apart sees too much slew at its
-# clock pins. Each leaf over 0.20 ns at ss is split in two along its longer
-# side, the far half on a second leaf buffer beside it on the same feed.
+# clock pins. Each leaf over 0.20 ns at ss is split in two, the half of its
+# registers farther from the leaf buffer on a second leaf buffer amid them,
+# on the same feed. Split along the longer side instead, a leaf whose buffer
+# sat at one end moved the registers beside it and kept the far ones.
 source $::env(FLOW_DIR)/eco_limits.tcl
 set split_nets [dict create]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -48,15 +50,14 @@ foreach leaf [slow_clock_leaves 0.20] {
             lappend sinks $iterm
         }
     }
-    if {[llength $sinks] < 4} {
+    if {[llength $sinks] < 2} {
         continue
     }
-    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -integer -command [list apply {{axis a b} {
-        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set ordered [lsort -integer -command [list apply {{x y a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {abs($ax - $x) + abs($ay - $y) - abs($bx - $x) - abs($by - $y)}}} $driver_x $driver_y] $sinks]
     set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
     set sum_x 0
     set sum_y 0
@@ -144,6 +145,24 @@ foreach miss [port_slew_misses] {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets -of_objects [get_pins $from_pin]] -location [list $x $y] \
         -buffer_name eco_port_buffer_[incr port_buffers]
     puts [format "eco_electrical.tcl: port %s at %.2f ns against %.2f, buffered at (%.1f, %.1f) um" $name $slew $limit $x $y]
+}
+# An SRAM input over its slew limit gets a buffer halfway between the net's
+# driver and the pin, for the reason above.
+set macro_input_buffers 0
+foreach miss [macro_input_slew_misses] {
+    lassign $miss name net slew limit
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 946 "eco_electrical.tcl: the net of $name has no driver"
+    }
+    set from [$driver getBBox]
+    set to [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
+    set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins [get_pins $name] -location [list $x $y] \
+        -buffer_name eco_sram_in_[incr macro_input_buffers]
+    puts [format "eco_electrical.tcl: %s at %.2f ns against %.2f, buffered at (%.1f, %.1f) um" $name $slew $limit $x $y]
 }
 if {$hold < 0.02} {
     repair_timing -hold -hold_margin 0.03 -verbose

@@ -89,3 +89,28 @@ proc port_slew_misses {} {
     }
     return $misses
 }
+
+# SRAM INPUTS
+# An SRAM input pin over its slew limit at ss, as {pin net slew limit}, from
+# the same report as the ports; repair_design leaves such a net for the same
+# reason.
+proc macro_input_slew_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 5}
+    set misses {}
+    foreach line [split $text "\n"] {
+        if {![regexp {\(VIOLATED\)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+            utl::error FLW 947 "eco_limits.tcl: slew row not understood: $line"
+        }
+        if {[string first / $name] < 0} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend misses [list $name [$iterm getNet] $slew $limit]
+        }
+    }
+    return $misses
+}
