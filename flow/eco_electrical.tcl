@@ -34,10 +34,10 @@ global_route -start_incremental
 
 # CLOCK LEAVES
 # A clk_core leaf whose registers lie far apart sees too much slew at its
-# clock pins. Each leaf over 0.20 ns at ss is split in two, the half of its
-# registers farther from the leaf buffer on a second leaf buffer amid them,
-# on the same feed. Split along the longer side instead, a leaf whose buffer
-# sat at one end moved the registers beside it and kept the far ones.
+# clock pins. Each leaf over 0.20 ns at ss is split in two along the longer
+# side of its registers. The half farther from the leaf buffer goes to a
+# second leaf buffer on the same feed, and each buffer is placed amid its
+# own half: a buffer left where it was had kept registers 400 um away.
 source $::env(FLOW_DIR)/eco_limits.tcl
 set split_nets [dict create]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -53,27 +53,40 @@ foreach leaf [slow_clock_leaves 0.20] {
     if {[llength $sinks] < 2} {
         continue
     }
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set ordered [lsort -integer -command [list apply {{x y a b} {
-        lassign [[$a getInst] getLocation] ax ay
-        lassign [[$b getInst] getLocation] bx by
-        expr {abs($ax - $x) + abs($ay - $y) - abs($bx - $x) - abs($by - $y)}}} $driver_x $driver_y] $sinks]
-    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
+    set halves [list [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]] \
+        [lrange $ordered [expr {[llength $ordered] / 2}] end]]
     set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set centres {}
+    foreach half $halves {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $half {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend centres [list [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]]
+    }
+    set distances [lmap centre $centres {
+        expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}}]
+    set far_side [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+    set far [lindex $halves $far_side]
+    lassign [lindex $centres $far_side] leaf_x leaf_y
+    lassign [lindex $centres [expr {1 - $far_side}]] near_x near_y
+    $driver setLocation $near_x $near_y
+    $driver setPlacementStatus PLACED
     set feed [[$driver findITerm A] getNet]
     set leaf_name [$driver getName]_split
     for {set count 2} {[$block findInst $leaf_name] ne "NULL" || [$block findNet ${leaf_name}_clock] ne "NULL"} {incr count} {
         set leaf_name [$driver getName]_split$count
     }
-    set leaf_x [expr {$sum_x / [llength $far]}]
-    set leaf_y [expr {$sum_y / [llength $far]}]
 
     # The new leaf gets its own copy of the delay cells ahead of the old one.
     # Hung on a clkbuf_2 delay cell beside the old leaf, a split leaf slowed
@@ -177,7 +190,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 2] eq $master_name && $master_name ne "sky130_fd_sc_hd__conb_1"} {
+        && [dict get $before $name] eq [list {*}[$inst getLocation] $master_name]
+        && $master_name ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
