@@ -194,7 +194,7 @@ route: $(STAMPS)/route.done
 # sign-off's extraction rules, maximum RC for slew, capacitance and fanout at
 # ss and minimum RC for hold at ff, and rounds repeat until a check of the
 # routed result finds no miss.
-ECO_ROUNDS = 4
+ECO_ROUNDS = 8
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_RUN = $(RESULTS)/5_4_eco
 
@@ -216,11 +216,11 @@ $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	$(call hash,eco,route,flow/eco_extract.tcl flow/eco_check.tcl flow/eco_electrical.tcl flow/eco_limits.tcl \
 		flow/sram_bus_limits.awk)
 
-# $(call eco_rounds,ORFS,RUN,LOGS,VIEWS,STEM): extraction, check and repair
-# rounds from RUN_0.odb until the check finds nothing; the shell variable
-# round then names the last one
+# $(call eco_rounds,ORFS,RUN,LOGS,VIEWS,STEM[,FIRST]): extraction, check and
+# repair rounds from RUN_FIRST.odb (RUN_0.odb by default) until the check
+# finds nothing; the shell variable round then names the last one
 define eco_rounds
-	round=0; \
+	round=$(or $(6),0); \
 	while true; do \
 		for rules in max min; do \
 			$(1) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(5)_extract_$${rules}_$$round \
@@ -233,7 +233,7 @@ define eco_rounds
 		misses=$$(cat $(2)_$$round.count); \
 		echo "eco: $$misses misses after round $$round"; \
 		test "$$misses" -eq 0 && break; \
-		test $$round -lt $(ECO_ROUNDS) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
+		test $$round -lt $$(( $(or $(6),0) + $(ECO_ROUNDS) )) || { echo "eco: misses remain after $(ECO_ROUNDS) rounds"; exit 1; }; \
 		for attempt in 1 2 3 4; do \
 			listed=$$(cat $(2)_$$((round + 1)).reroute 2>/dev/null | wc -l); \
 			$(1) NUM_CORES=$(ROUTE_CORES) VIEWS_DIR=$(4) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_electrical.tcl \
@@ -248,10 +248,20 @@ define eco_rounds
 	done
 endef
 
+# ECO_RESUME=N takes the stage up again at round N's database, which a run
+# of the stage with the same inputs left when it stopped after ECO_ROUNDS
+# rounds; the rounds then go on to N + ECO_ROUNDS at most.
+ECO_RESUME ?=
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(ECO_SRAM_VIEWS)
-	rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*
-	cp $(DB)/route.odb $(ECO_RUN)_0.odb
-	$(call eco_rounds,$(ORFS),$(ECO_RUN),$(LOGS),$(ECO_VIEWS),5_4_eco); \
+	if [ -n "$(ECO_RESUME)" ]; then \
+		test -s $(ECO_RUN)_$(ECO_RESUME).odb || { echo "eco: no round $(ECO_RESUME) to resume"; exit 1; }; \
+		rm -f $(RESULTS)/5_route.odb; \
+	else \
+		rm -f $(RESULTS)/5_route.odb $(ECO_RUN)_*; \
+		cp $(DB)/route.odb $(ECO_RUN)_0.odb; \
+	fi
+	$(call eco_rounds,$(ORFS),$(ECO_RUN),$(LOGS),$(ECO_VIEWS),5_4_eco,$(ECO_RESUME)); \
 	cp $(ECO_RUN)_$$round.odb $(RESULTS)/5_route.odb; \
 	cp $(ECO_RUN)_$$round.odb $(DB)/eco.odb
 	touch $@
