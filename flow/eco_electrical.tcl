@@ -83,6 +83,23 @@ foreach leaf [slow_clock_leaves 0.20] {
     $driver setLocation $near_x $near_y
     $driver setPlacementStatus PLACED
     set feed [[$driver findITerm A] getNet]
+
+    # Diodes that an earlier round put on the leaf's and the feed's wires
+    # would hold them out to where those wires ran (a split leaf's net kept
+    # eight diodes 420 um from its two registers). The antenna repair after
+    # routing puts in what the new wires need.
+    set diodes {}
+    foreach diode_net [list $net $feed] {
+        foreach iterm [$diode_net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+    }
+    foreach diode [lsort -unique $diodes] {
+        odb::dbInst_destroy $diode
+    }
+    dict set split_nets [$feed getName] $feed
     set leaf_name [$driver getName]_split
     for {set count 2} {[$block findInst $leaf_name] ne "NULL" || [$block findNet ${leaf_name}_clock] ne "NULL"} {incr count} {
         set leaf_name [$driver getName]_split$count
