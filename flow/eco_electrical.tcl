@@ -50,6 +50,25 @@ foreach leaf [slow_clock_leaves 0.20] {
             lappend sinks $iterm
         }
     }
+    # Diodes that an earlier round put on the leaf's and the feed's wires
+    # would hold them out to where those wires ran (a split leaf's net kept
+    # eight diodes 420 um from its two registers). They go, and both nets are
+    # routed again, also for a leaf of one register, which is not split. The
+    # antenna repair after routing puts in what the new wires need.
+    set diodes {}
+    set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    foreach diode_net [list $net $feed] {
+        foreach iterm [$diode_net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+    }
+    foreach diode [lsort -unique $diodes] {
+        odb::dbInst_destroy $diode
+    }
+    dict set split_nets [$feed getName] $feed
+    dict set split_nets $name $net
     if {[llength $sinks] < 2} {
         continue
     }
@@ -84,22 +103,6 @@ foreach leaf [slow_clock_leaves 0.20] {
     $driver setPlacementStatus PLACED
     set feed [[$driver findITerm A] getNet]
 
-    # Diodes that an earlier round put on the leaf's and the feed's wires
-    # would hold them out to where those wires ran (a split leaf's net kept
-    # eight diodes 420 um from its two registers). The antenna repair after
-    # routing puts in what the new wires need.
-    set diodes {}
-    foreach diode_net [list $net $feed] {
-        foreach iterm [$diode_net getITerms] {
-            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-                lappend diodes [$iterm getInst]
-            }
-        }
-    }
-    foreach diode [lsort -unique $diodes] {
-        odb::dbInst_destroy $diode
-    }
-    dict set split_nets [$feed getName] $feed
     set leaf_name [$driver getName]_split
     for {set count 2} {[$block findInst $leaf_name] ne "NULL" || [$block findNet ${leaf_name}_clock] ne "NULL"} {incr count} {
         set leaf_name [$driver getName]_split$count
