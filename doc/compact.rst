@@ -2,8 +2,9 @@ Compact derivative
 ==================
 
 ``pollux_prml_compact`` is release 1.1's function in a smaller outline, for
-the next drive chip, and is released as 2.0. The RTL is release 1.0's with
-the LOOP_FREQ patch, and the bench is release 1.1's. The die may be at most
+the next drive chip. It was released as 2.0 and, with the detector mends of
+release 1.2, as 2.1. It is built from the RTL in ``rtl/`` and read by the same
+bench as release 1.2. The die may be at most
 2,850,000 um2, a 2:1 rectangle, which is about 60% starting utilization.
 Every other limit is release 1.0's. Pin sides and pin orders stay as in
 release 1.0. Chip integration sees a new outline, new pin positions and a

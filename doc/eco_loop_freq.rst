@@ -5,8 +5,10 @@ Release 1.1 adds the read-only register LOOP_FREQ at ring address 0x07. It
 reads the saturated loop integrator truncated to the step LSB, which is the
 NCO step without its proportional term (interface, Register map). Release 1.0
 is frozen, so the change is carried out as an ECO on its routed database.
-Release 1.0's RTL, flow scripts and database stay as they are, and make still
-builds them first.
+Release 1.0's RTL, flow scripts and database stay as they are. The ECO's
+scripts, patches and make file run at commit 21f5beb, where make builds
+release 1.0 first and ``make eco1`` then builds release 1.1. Later commits
+hold the patched RTL in ``rtl/`` and no longer build the ECO.
 
 Logic
 -----

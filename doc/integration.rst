@@ -102,6 +102,37 @@ take the derivative's own figures, from its views
 read a static drop of 0.816 mV on VDD and 0.772 mV on VSS at 103.1 mW, an
 estimate, since the SRAMs' power is their typical Liberty's.
 
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 and 2.1 carry the detector mends of the specification's
+Frequency acquisition and Reference levels sections. The block hands over
+again after a noisy blank stretch, and the levels stay within the spread of
+their samples at REF_SHIFT 0 and 1. Nothing changes at the ports or in the
+register map. Both are new implementation runs from the mended RTL, so
+every view changes (GDS, LEF, netlist, SPEF, Liberty and SDC), and a chip
+takes them as it would a new block.
+
+* Release 1.2 keeps release 1.0's die, 2649.28 x 1324.64 um, and its pins
+  and supply straps are placed by the same settings. Its starting
+  utilization is 48.13%, since the frozen die is kept while the cells grew.
+* Release 2.1 keeps release 2.0's die, 2366.40 x 1183.20 um, its pins and
+  straps are placed by release 2.0's settings, and its west and east pin
+  orders equal those of release 1.2, whose pins follow release 1.0's
+  settings.
+
+Both were signed off in run R16 (``runs/r16_detector_change.rst``).
+Release 2.1's clock report gave clk_core insertion of 2.734 to 3.297 ns and
+skew of 0.563 ns at ss, clk_adc 1.404 to 1.585 ns at the capture flops, and
+lane capture skews of 167 and 242 ps (242 ps lane to lane) at ss, all
+inside their targets (``runs/capture_view_r16_compact.txt``). Release 1.2
+gave clk_adc 1.368 to 1.520 ns and lane skews of 32 and 68 ps at ss, but
+clk_core arrives from 2.791 to 3.523 ns, over the 3.5 ns insertion and
+0.6 ns skew targets, so a top that balances its clocks to release 1.2 must
+take those figures from its views. Sign-off read a static drop of 0.800 mV
+for release 1.2 at 106.3 mW and 0.816 mV for release 2.1 at 104.3 mW,
+estimates, since the SRAMs' power is their typical Liberty's.
+
 Outline and pins
 ----------------
 

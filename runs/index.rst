@@ -42,6 +42,8 @@ K1     compact derivative, first    d7f4951  ECO round 1      +0.005     0.000  
 R13    release 2.0, three configs   d7f4951  ECO, stopped     +0.447     0.000       +0.040      0         --     60.30% utilization
 T14    compact ECO round, fixes     d7f4951  ECO round 1      +0.557     0.000       +0.040      --        0      0 misses in 11 min
 R14    releases 1.0, 1.1, 2.0       d7f4951  GDS, sign-off    +0.557     0.000       +0.040      0         0      60.30% utilization
+B16    bench before and after       3c7186e  function         --         --          --          --        --     3 runs fail, then pass
+R16    releases 1.2 and 2.1         f8c232c  GDS, sign-off    +0.196     0.000       +0.033      0         0      48.38% / 60.41%
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -142,3 +144,16 @@ with an empty build directory and HOME, in 3 h 51 min: SIGNOFF PASS on
 passing and the rows of releases 1.0 and 1.1 in ``runs/signoff.csv``
 rewritten with R12's values. Its row gives release 2.0's figures
 (``r14_release_2_0.rst``).
+
+B16 is the bench with the detector change's runs on the RTL before and
+after the mends: ``blank`` and ``refshift`` fail on release 1.1's RTL,
+``refshift,levels`` fails on 3c7186e's, and all twelve runs pass on
+f8c232c's. R16 builds releases 1.2 and 2.1 from f8c232c's RTL. Its ECO
+stage converged only after three changes of its scripts during the run,
+with the stage taken up again where it had stopped; both releases ended
+SIGNOFF PASS (29 passed), and release 1.2 misses the clk_core insertion and
+skew targets in the project's clock report (3.523 and 0.732 ns at ss). Its
+WNS and hold are the lower of the two releases' sign-off figures
+(``r16_detector_change.rst``). R15, ``make signoff`` on a fresh clone of
+3c7186e, was cut off when the machine was replaced, and none of its
+results were kept.

@@ -3,6 +3,7 @@ pollux_prml,bench_acquisition_us,57.91
 pollux_prml,bench_bits_checked,16640
 pollux_prml,bench_blank_lead_bits,0
 pollux_prml,bench_blank_recovery_bits,0
+pollux_prml,bench_blank_relock_us,91.2
 pollux_prml,bench_channel_mbps,159.824
 pollux_prml,bench_cycles,20404
 pollux_prml,bench_defect_bits_wrong,210
@@ -16,8 +17,25 @@ pollux_prml,bench_frames_checked,12
 pollux_prml,bench_kp_scatter_ratio,2.03
 pollux_prml,bench_level_distance_early,85.3
 pollux_prml,bench_level_distance_late,58.7
-pollux_prml,bench_level_error_worst,2.9
+pollux_prml,bench_level_error_worst,2.4
+pollux_prml,bench_level_reads,16
+pollux_prml,bench_level_worst_units_shift0,17
+pollux_prml,bench_level_worst_units_shift1,9
 pollux_prml,bench_levels_adapted,12
+pollux_prml,bench_loop_freq_below_us_ramps,514
+pollux_prml,bench_loop_freq_clamp_us_high,454
+pollux_prml,bench_loop_freq_clamp_us_low,5706.8
+pollux_prml,bench_loop_freq_clamped_reads_high,16
+pollux_prml,bench_loop_freq_clamped_reads_low,16
+pollux_prml,bench_loop_freq_error_ppm_cd24x,52
+pollux_prml,bench_loop_freq_error_ppm_dvd4x,57
+pollux_prml,bench_loop_freq_error_ppm_full,47
+pollux_prml,bench_loop_freq_minus_nco_mean_cd24x,1.3
+pollux_prml,bench_loop_freq_minus_nco_mean_dvd4x,0.7
+pollux_prml,bench_loop_freq_minus_nco_mean_full,1
+pollux_prml,bench_loop_freq_scatter_cd24x,0.47
+pollux_prml,bench_loop_freq_scatter_dvd4x,0.33
+pollux_prml,bench_loop_freq_scatter_full,0.17
 pollux_prml,bench_loop_kick_ppm_cd24x,-2780
 pollux_prml,bench_loop_kick_ppm_dvd4x,-2086
 pollux_prml,bench_loop_kick_ppm_full,-4433
@@ -29,6 +47,9 @@ pollux_prml,bench_nco_step_defect_read_ppm,2307
 pollux_prml,bench_nco_step_error_ppm,47
 pollux_prml,bench_nco_step_move_ppm,545
 pollux_prml,bench_nco_step_quiet_read_ppm,1934
+pollux_prml,bench_nco_step_scatter_cd24x,6.81
+pollux_prml,bench_nco_step_scatter_dvd4x,7.8
+pollux_prml,bench_nco_step_scatter_full,9.86
 pollux_prml,bench_nco_swing_ppm,2628
 pollux_prml,bench_overflow_us_after_adc_reset,2.8
 pollux_prml,bench_overflow_us_first,106.4
@@ -42,23 +63,24 @@ pollux_prml,bench_short_words_checked,67
 pollux_prml,bench_tap_movement,3.6013
 pollux_prml,bench_taps,9
 pollux_prml,bench_words_checked,1040
-pollux_prml,cell_area_um2,456470
+pollux_prml,cell_area_um2,464437
 pollux_prml,core_area_um2,3.42514e+06
 pollux_prml,die_area_um2,3.50934e+06
-pollux_prml,excepted_endpoints,3972
+pollux_prml,excepted_endpoints,4510
 pollux_prml,exceptions,14
-pollux_prml,hold_slack_ns,0.045977
+pollux_prml,hold_slack_ns,0.040921
 pollux_prml,max_delays_ns,12.5
 pollux_prml,period_ns,12.5
-pollux_prml,power_mw,102.74
-pollux_prml,setup_slack_ns,0.702521
-pollux_prml,synth_cells,73285
-pollux_prml,timed_endpoints,17015
-pollux_prml,wire_length_um,2.20451e+06
+pollux_prml,power_mw,106.317
+pollux_prml,setup_slack_ns,0.196306
+pollux_prml,synth_cells,73572
+pollux_prml,timed_endpoints,17262
+pollux_prml,wire_length_um,2.35617e+06
 pollux_prml_compact,bench_acquisition_us,57.91
 pollux_prml_compact,bench_bits_checked,16640
 pollux_prml_compact,bench_blank_lead_bits,0
 pollux_prml_compact,bench_blank_recovery_bits,0
+pollux_prml_compact,bench_blank_relock_us,91.2
 pollux_prml_compact,bench_channel_mbps,159.824
 pollux_prml_compact,bench_cycles,20404
 pollux_prml_compact,bench_defect_bits_wrong,210
@@ -72,7 +94,10 @@ pollux_prml_compact,bench_frames_checked,12
 pollux_prml_compact,bench_kp_scatter_ratio,2.03
 pollux_prml_compact,bench_level_distance_early,85.3
 pollux_prml_compact,bench_level_distance_late,58.7
-pollux_prml_compact,bench_level_error_worst,2.9
+pollux_prml_compact,bench_level_error_worst,2.4
+pollux_prml_compact,bench_level_reads,16
+pollux_prml_compact,bench_level_worst_units_shift0,17
+pollux_prml_compact,bench_level_worst_units_shift1,9
 pollux_prml_compact,bench_levels_adapted,12
 pollux_prml_compact,bench_loop_freq_below_us_ramps,514
 pollux_prml_compact,bench_loop_freq_clamp_us_high,454
@@ -115,19 +140,19 @@ pollux_prml_compact,bench_short_words_checked,67
 pollux_prml_compact,bench_tap_movement,3.6013
 pollux_prml_compact,bench_taps,9
 pollux_prml_compact,bench_words_checked,1040
-pollux_prml_compact,cell_area_um2,455936
+pollux_prml_compact,cell_area_um2,456567
 pollux_prml_compact,core_area_um2,2.72474e+06
 pollux_prml_compact,die_area_um2,2.79992e+06
-pollux_prml_compact,excepted_endpoints,4060
+pollux_prml_compact,excepted_endpoints,4006
 pollux_prml_compact,exceptions,14
-pollux_prml_compact,hold_slack_ns,0.040235
+pollux_prml_compact,hold_slack_ns,0.033048
 pollux_prml_compact,max_delays_ns,12.5
 pollux_prml_compact,period_ns,12.5
-pollux_prml_compact,power_mw,103.099
-pollux_prml_compact,setup_slack_ns,0.556977
-pollux_prml_compact,synth_cells,73317
-pollux_prml_compact,timed_endpoints,17059
-pollux_prml_compact,wire_length_um,2.24042e+06
+pollux_prml_compact,power_mw,104.287
+pollux_prml_compact,setup_slack_ns,0.229162
+pollux_prml_compact,synth_cells,73572
+pollux_prml_compact,timed_endpoints,17010
+pollux_prml_compact,wire_length_um,2.27434e+06
 pollux_prml_loop_freq,bench_acquisition_us,57.91
 pollux_prml_loop_freq,bench_bits_checked,16640
 pollux_prml_loop_freq,bench_blank_lead_bits,0
