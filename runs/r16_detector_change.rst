@@ -249,7 +249,7 @@ Not run or not checked
   +0.196 and +0.229 ns from +0.70 and +0.56 ns in releases 1.1 and 2.0.
 - Neither release was built from round 0 of the ECO stage with the scripts
   of the landing commit, and ``make signoff`` was not run as one command.
-- The CI dry run passed at 115eff3; the later commits change the ECO stage,
-  which CI does not run, and the documents.
+- CI dry runs passed 12 of 12 on clean clones of 115eff3 (24 min 16 s,
+  beside R16) and 862ee21 (9 min 35 s, the machine to itself).
 - The levels run's limit rests on a sample spread read with a probe inside
   the design on one seed.

@@ -143,7 +143,7 @@ Closed in R16 (`runs/r16_detector_change.rst`):
   returned, and passes on the mended RTL, which relocks in 91.2 us.
 - **REF_SHIFT 0 within a pair**: `+test=refshift` (a clean 4x DVD at
   ADAPT_GAIN 0x0002, every word judged) fails on release 1.1's RTL with 19
-  wrong words and passes on the mended RTL.
+  errors, wrong words among them, and passes on the mended RTL.
 - **Levels across pairs**: `+test=levels` (a clean DVD at 159.84 Mb/s,
   LEVEL[0] and LEVEL[11] read every half frame at REF_SHIFT 0 and 1, within
   24 units) fails on 3c7186e's RTL (112 units at REF_SHIFT 0) and passes on
@@ -228,10 +228,10 @@ checks (lock, design, bench, coverage, mutants), the loop probe runs and the
 reference-level check with its broken copies, beside the flows of release
 1.2 and of release 2.1 through global placement, each with its constraint
 and floorplan checks, the floorplan check's mutations, and `signoff run
---early` on its placed database. On a clean clone of commit 115eff3, with
-an empty HOME, it passed 12 of 12 steps in 24 min 16 s at lower priority
-while R16 used the machine; later commits change the ECO stage, which CI
-does not run, and the documents.
+--early` on its placed database. On a clean clone of commit 862ee21, with
+an empty HOME, it passed 12 of 12 steps in 9 min 35 s with the machine to
+itself, and 12 of 12 in 24 min 16 s on 115eff3 at lower priority while R16
+used the machine. Later commits change only the README.
 
 To build and sign off both releases from a fresh clone, with `build/`
 empty:
