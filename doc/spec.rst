@@ -320,12 +320,17 @@ Frequency acquisition
 
 Frequency acquisition works on the FIFO output at ADC rate, outside the loop,
 in the manner of the same paper's Section 2.2. It locates the sign changes of
-the raw samples to a quarter sample and measures runs in quarter samples. A
-DVD mark candidate is a run of at least 7/8 of the longest plausible run seen
-(the 14T run against 11T at most in data). A CD candidate is a pair of runs
-whose sum is at least 31/32 of the largest such sum, each run being over 7/16
-of it, since data never hold two 11T runs in a row. A candidate counts only
-once that peak has held for one frame, so that it comes from a mark.
+the raw samples to a quarter sample and measures runs in quarter samples.
+Marks are found against a peak. For DVD the peak is the longest plausible run
+(the 14T run against 11T at most in data), and a candidate is a run of at
+least 7/8 of it. For CD the peak is the largest sum of two plausible runs in a
+row, and a candidate is a pair whose sum is at least 31/32 of it, each run
+being over 7/16 of it, since data never hold two 11T runs in a row. The peak
+rises at once to any longer run or pair. Every candidate that becomes the
+reference, whether its spacing is accepted or not, brings the peak down to
+it (DVD) or half way to it (CD), so that the peak follows a faster disc. A
+candidate counts only once the peak has held for one frame, so that it comes
+from a mark.
 
 A spacing between candidates is accepted within 1/16 of the spacing that the
 mark's own run predicts (1488/14 of it for DVD, 588/22 of the run pair for

@@ -173,6 +173,7 @@ class FreqDetect:
         self.active = fmt_bit
         self.peak = 0
         self.threshold = 0
+        self.run_floor = 0
         self.peak_limit = 0
         self.peak_age = 0
         self.peak_idle = 0
@@ -232,18 +233,19 @@ class FreqDetect:
         if cd:
             run_plausible = 32 <= run_length <= 68
             last_plausible = 32 <= self.last_run <= 68
-            long_run = (crossing and run_plausible and last_plausible and (run_length & 0x7F) >= self.threshold
-                        and (self.last_run & 0x7F) >= self.threshold)
             mark_length = (run_length + self.last_run) & 0xFF
+            long_run = (crossing and run_plausible and last_plausible and mark_length >= self.threshold
+                        and run_length >= self.run_floor and self.last_run >= self.run_floor)
         else:
             run_plausible = 44 <= run_length <= 88
-            long_run = crossing and run_plausible and (run_length & 0x7F) >= self.threshold
+            last_plausible = True
             mark_length = run_length
+            long_run = crossing and run_plausible and run_length >= self.threshold
         mature = self.peak_age >= self.FRAME[self.active]
         candidate = long_run and mature
         saturated = self.ref_valid and self.since == self.LIMIT
         stale = not self.ref_valid and self.peak_idle == self.LIMIT
-        peak_grows = crossing and run_plausible and (run_length & 0x7F) > self.peak
+        peak_grows = crossing and run_plausible and last_plausible and mark_length > self.peak
         spacing_sum = self.since + offset
         spacing = self.LIMIT if (spacing_sum < 0 or spacing_sum > self.LIMIT) else spacing_sum
         too_short = self.ref_valid and spacing < self.window_low
@@ -279,7 +281,7 @@ class FreqDetect:
 
         if apply_format or saturated or stale:
             self.peak_age = 0
-        elif crossing and run_plausible and run_length > self.peak_limit:
+        elif crossing and run_plausible and last_plausible and mark_length > self.peak_limit:
             self.peak_age = 0
         elif self.in_valid:
             self.peak_age = min(self.peak_age + 8, self.LIMIT)
@@ -309,13 +311,14 @@ class FreqDetect:
 
         if apply_format or saturated or stale:
             self.peak = 0
-        elif accept:
-            self.peak = (self.last_run & 0x7F) if (cd and self.last_run > run_length) else (run_length & 0x7F)
+        elif set_reference:
+            # every new reference, accepted or not; a CD peak moves half way
+            self.peak = (self.peak + mark_length + 1) >> 1 if cd else mark_length
         elif peak_grows:
-            self.peak = run_length & 0x7F
+            self.peak = mark_length
 
         if cd:
-            self.threshold = old_peak - (old_peak >> 4)
+            self.threshold = old_peak - (old_peak >> 5)
             self.peak_limit = old_peak + (old_peak >> 4)
             r = old_ref_length
             self.expected = ((r << 4) + (r << 3) + (r << 1) + (r >> 1) + (r >> 2)) & 0x3FFF
@@ -324,6 +327,7 @@ class FreqDetect:
             self.peak_limit = old_peak + (old_peak >> 3)
             r = old_ref_length
             self.expected = ((r << 6) + (r << 5) + (r << 3) + (r << 1) + (r >> 2)) & 0x3FFF
+        self.run_floor = (old_peak >> 1) - (old_peak >> 4)
         self.window_low = old_expected - (old_expected >> 4)
         self.window_high = old_expected + (old_expected >> 4)
 

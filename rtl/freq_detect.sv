@@ -258,9 +258,10 @@ module freq_detect (
     end
   end
 
-  // The peak follows each accepted mark, so a slower or faster disc is followed. A CD peak moves
-  // half way to each accepted mark, because a single mark stretched by noise would otherwise set
-  // a threshold that the next marks miss.
+  // The peak follows every mark that sets a reference, accepted or not. A mark that only renews
+  // the reference must pull it down too, or after a step to a faster disc the peak stays above
+  // the marks and no spacing is accepted to unlock. A CD peak moves half way, because a single
+  // mark stretched by noise would otherwise set a threshold that the next marks miss.
   logic [7:0]       peak_average;
 
   assign peak_average = 8'((9'(peak) + 9'(mark_length) + 9'd1) >> 1);
@@ -270,7 +271,7 @@ module freq_detect (
       peak <= 8'd0;
     end else if (clear | apply_format | saturated | stale) begin
       peak <= 8'd0;
-    end else if (accept) begin
+    end else if (set_reference) begin
       peak <= active_format ? peak_average : mark_length;
     end else if (crossing & run_plausible & last_plausible & (mark_length > peak)) begin
       peak <= mark_length;
