@@ -112,9 +112,14 @@ foreach leaf [slow_clock_leaves 0.20] {
     # Hung on a clkbuf_2 delay cell beside the old leaf, a split leaf slowed
     # that cell from 0.20 to 0.59 ns, and the branch's other half came 0.6 ns
     # earlier.
+    # The old leaf's own delay cells go with it. Left behind, a clkbuf_2 drove
+    # 245 um of wire to its moved leaf and made that leaf 0.23 ns later than
+    # any other.
     set delays {}
     while {[set upstream [$feed getFirstOutput]] ne "NULL" && [string match clk_core_balance_* [[$upstream getInst] getName]]} {
         set delays [linsert $delays 0 [[[$upstream getInst] getMaster] getName]]
+        [$upstream getInst] setLocation $near_x $near_y
+        [$upstream getInst] setPlacementStatus PLACED
         set feed [[[$upstream getInst] findITerm A] getNet]
     }
     set index 0
