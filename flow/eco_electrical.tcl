@@ -29,8 +29,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-remove_fillers
-global_route -start_incremental
 
 # CLOCK LEAVES
 # A clk_core leaf whose registers lie far apart sees too much slew at its
@@ -41,20 +39,17 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/eco_limits.tcl
 set split_nets [dict create]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-foreach leaf [slow_clock_leaves 0.20] {
+set slow_leaves [slow_clock_leaves 0.20]
+
+# Diodes that an earlier round put on a slow leaf's and its feed's wires
+# would hold them out to where those wires ran (a split leaf's net kept
+# eight diodes 420 um from its two registers). They go, and both nets are
+# routed again, also for a leaf of one register, which is not split. The
+# antenna repair after routing puts in what the new wires need. They go
+# before the incremental global route starts, which otherwise keeps their
+# pins: its antenna repair then crashed on a destroyed diode.
+foreach leaf $slow_leaves {
     lassign $leaf net worst
-    set name [$net getName]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-            lappend sinks $iterm
-        }
-    }
-    # Diodes that an earlier round put on the leaf's and the feed's wires
-    # would hold them out to where those wires ran (a split leaf's net kept
-    # eight diodes 420 um from its two registers). They go, and both nets are
-    # routed again, also for a leaf of one register, which is not split. The
-    # antenna repair after routing puts in what the new wires need.
     set diodes {}
     set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
     foreach diode_net [list $net $feed] {
@@ -68,7 +63,20 @@ foreach leaf [slow_clock_leaves 0.20] {
         odb::dbInst_destroy $diode
     }
     dict set split_nets [$feed getName] $feed
-    dict set split_nets $name $net
+    dict set split_nets [$net getName] $net
+}
+remove_fillers
+global_route -start_incremental
+
+foreach leaf $slow_leaves {
+    lassign $leaf net worst
+    set name [$net getName]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
     if {[llength $sinks] < 2} {
         continue
     }
