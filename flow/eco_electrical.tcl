@@ -43,11 +43,12 @@ set slow_leaves [slow_clock_leaves 0.20]
 
 # Diodes that an earlier round put on a slow leaf's and its feed's wires
 # would hold them out to where those wires ran (a split leaf's net kept
-# eight diodes 420 um from its two registers). They go, and both nets are
-# routed again, also for a leaf of one register, which is not split. The
-# antenna repair after routing puts in what the new wires need. They go
-# before the incremental global route starts, which otherwise keeps their
-# pins: its antenna repair then crashed on a destroyed diode.
+# eight diodes 420 um from its two registers). They move to the leaf
+# buffer, and both nets are routed again, also for a leaf of one register,
+# which is not split. The antenna repair after routing puts in what the new
+# wires need. Destroyed instead, they crashed that repair (signal 11 in
+# setDiodeLoc), even when destroyed before the incremental route started.
+set leaf_diodes [dict create]
 foreach leaf $slow_leaves {
     lassign $leaf net worst
     set diodes {}
@@ -59,11 +60,15 @@ foreach leaf $slow_leaves {
             }
         }
     }
-    foreach diode [lsort -unique $diodes] {
-        odb::dbInst_destroy $diode
-    }
+    dict set leaf_diodes [$net getName] [lsort -unique $diodes]
     dict set split_nets [$feed getName] $feed
     dict set split_nets [$net getName] $net
+}
+proc move_diodes {diodes x y} {
+    foreach diode $diodes {
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+    }
 }
 remove_fillers
 global_route -start_incremental
@@ -73,11 +78,13 @@ foreach leaf $slow_leaves {
     set name [$net getName]
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
             lappend sinks $iterm
         }
     }
+    set driver [[$net getFirstOutput] getInst]
     if {[llength $sinks] < 2} {
+        move_diodes [dict get $leaf_diodes $name] {*}[$driver getLocation]
         continue
     }
     set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
@@ -88,7 +95,6 @@ foreach leaf $slow_leaves {
         expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $sinks]
     set halves [list [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]] \
         [lrange $ordered [expr {[llength $ordered] / 2}] end]]
-    set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] driver_x driver_y
     set centres {}
     foreach half $halves {
@@ -109,6 +115,7 @@ foreach leaf $slow_leaves {
     lassign [lindex $centres [expr {1 - $far_side}]] near_x near_y
     $driver setLocation $near_x $near_y
     $driver setPlacementStatus PLACED
+    move_diodes [dict get $leaf_diodes $name] $near_x $near_y
     set feed [[$driver findITerm A] getNet]
 
     set leaf_name [$driver getName]_split
