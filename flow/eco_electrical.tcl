@@ -127,11 +127,13 @@ foreach leaf $slow_leaves {
     # Hung on a clkbuf_2 delay cell beside the old leaf, a split leaf slowed
     # that cell from 0.20 to 0.59 ns, and the branch's other half came 0.6 ns
     # earlier.
-    # The old leaf's own delay cells go with it. Left behind, a clkbuf_2 drove
-    # 245 um of wire to its moved leaf and made that leaf 0.23 ns later than
-    # any other.
+    # The old leaf's own delay cells go with it, the copies that an earlier
+    # split gave a new leaf too. Left behind, a clkbuf_2 drove 245 um of
+    # wire to its moved leaf and made that leaf 0.23 ns later than any other,
+    # and a copy left behind drove 542 um and made its leaf 1.35 ns later.
     set delays {}
-    while {[set upstream [$feed getFirstOutput]] ne "NULL" && [string match clk_core_balance_* [[$upstream getInst] getName]]} {
+    while {[set upstream [$feed getFirstOutput]] ne "NULL" && ([string match clk_core_balance_* [[$upstream getInst] getName]]
+            || [string match *_split*_delay* [[$upstream getInst] getName]])} {
         set delays [linsert $delays 0 [[[$upstream getInst] getMaster] getName]]
         [$upstream getInst] setLocation $near_x $near_y
         [$upstream getInst] setPlacementStatus PLACED

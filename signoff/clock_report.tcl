@@ -140,7 +140,9 @@ proc data_ends {block port_name} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_buffer [[$inst getMaster] getName]]} {
+            if {[string match *__diode_* [[$inst getMaster] getName]]} {
+                continue
+            } elseif {[is_buffer [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             } else {
                 lappend ends "[$inst getName]/[[$iterm getMTerm] getName]"
