@@ -121,17 +121,37 @@ takes them as it would a new block.
   orders equal those of release 1.2, whose pins follow release 1.0's
   settings.
 
-Both were signed off in run R16 (``runs/r16_detector_change.rst``).
-Release 2.1's clock report gave clk_core insertion of 2.734 to 3.297 ns and
-skew of 0.563 ns at ss, clk_adc 1.404 to 1.585 ns at the capture flops, and
-lane capture skews of 167 and 242 ps (242 ps lane to lane) at ss, all
-inside their targets (``runs/capture_view_r16_compact.txt``). Release 1.2
-gave clk_adc 1.368 to 1.520 ns and lane skews of 32 and 68 ps at ss, but
-clk_core arrives from 2.791 to 3.523 ns, over the 3.5 ns insertion and
-0.6 ns skew targets, so a top that balances its clocks to release 1.2 must
-take those figures from its views. Sign-off read a static drop of 0.800 mV
-for release 1.2 at 106.3 mW and 0.816 mV for release 2.1 at 104.3 mW,
-estimates, since the SRAMs' power is their typical Liberty's.
+Neither is signed off. Sign-off passed on both in run R16
+(``runs/r16_detector_change.rst``), but release 1.2's clk_core arrives from
+2.791 to 3.523 ns at ss, over the 3.5 ns insertion and 0.6 ns skew targets,
+and the databases of both came from an ECO stage that was taken up again
+with changed scripts, not from one ``make signoff``. Releases 1.3 and 2.2
+replace them.
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 and 2.2 add the rate-step mend of the specification's
+Frequency acquisition section: after a step of the channel rate over 1/64,
+the detector unlocks and hands over at the new rate, within the bounds that
+*Pollux-PRML interface* gives (Register map). Nothing changes at the ports
+or in the register map. Both are new implementation runs, so every view
+changes again. They keep the outlines, pins and straps of releases 1.2 and
+2.1, and release 2.2's west and east pin orders equal release 1.3's.
+
+Neither is signed off. Run R17 (``runs/r17_rate_step.rst``) laid both out
+in one ``make signoff`` from a clean checkout. Release 2.2 passed sign-off
+and every project step. Its clock report gives clk_core insertion of 2.879
+to 3.349 ns and skew of 0.470 ns at ss, clk_adc 1.454 to 1.620 ns at the
+capture flops, and lane capture skews of 107 and 65 ps (107 ps lane to
+lane) at ss and 41 and 23 ps at ff (``runs/capture_view_r17_compact.txt``).
+Release 1.3 fails both clk_core targets: a few registers of ``u_dly_out``
+are clocked up to 4.359 ns after the port, against 3.5 ns, for a skew of
+1.548 ns, and sign-off fails its port skew. Its clk_adc (1.376 to 1.539 ns)
+and lane skews (176 and 220 ps at ss) are inside their targets. A top must
+not balance its clocks to release 1.3's views. Sign-off read a static drop
+of 0.800 mV for release 1.3 at 103.9 mW and 0.816 mV for release 2.2 at
+104.3 mW, estimates, since the SRAMs' power is their typical Liberty's.
 
 Outline and pins
 ----------------

@@ -267,6 +267,12 @@ Unused bits read 0 and ignore writes. Every other address answers 0x84.
 * A rate step under 1/64 is pulled in by the loop alone, in up to 600 us,
   with LOCKED at 1 and the words wrong meanwhile. The loop follows a wobble
   of 0.21% at up to 1 kHz and a drift of 1%/ms without a slip.
+* A larger step, such as the step of the channel rate after a seek, is
+  acquired again. On a clean disc LOCKED falls at most 29.3 us (16,383
+  quarter samples) plus seven frames after the step, and the block hands
+  over at the new rate within eight frames after that. The 29.3 us are
+  spent where the new marks stay under the candidate threshold until the
+  reference is dropped.
 * NCO_STEP is the step in use, proportional term included, so single reads
   scatter by 0.1 to 0.3% with noise while the locked frequency moves far
   less. A limit on the frequency is therefore judged on a mean of several

@@ -44,6 +44,10 @@ T14    compact ECO round, fixes     d7f4951  ECO round 1      +0.557     0.000  
 R14    releases 1.0, 1.1, 2.0       d7f4951  GDS, sign-off    +0.557     0.000       +0.040      0         0      60.30% utilization
 B16    bench before and after       3c7186e  function         --         --          --          --        --     3 runs fail, then pass
 R16    releases 1.2 and 2.1         f8c232c  GDS, sign-off    +0.196     0.000       +0.033      0         0      48.38% / 60.41%
+B17    bench before and after       bb3c601  function         --         --          --          --        --     1 run fails, then passes
+T17    trial, ECO round 1           7560c07  ECO round 1      --         --          --          --        --     crash, then routed
+R17    releases 1.3 and 2.2         7560c07  GDS, sign-off    +0.507     0.000       +0.048      0         0      48.33% / 60.42%
+T17b   R17 ECO from round 1         7560c07  views            --         --          --          0         --     3.268 ns insertion
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -157,3 +161,15 @@ WNS and hold are the lower of the two releases' sign-off figures
 (``r16_detector_change.rst``). R15, ``make signoff`` on a fresh clone of
 3c7186e, was cut off when the machine was replaced, and none of its
 results were kept.
+
+B17 is the bench with the rate-step run on the RTL before and after the
+mend: ``blank,ratestep`` fails on bb3c601's RTL and every run passes on
+27c401c's. T17 found that destroying stale diodes in an ECO round crashed
+its antenna repair. R17 is ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of a6429bc: release 2.2 passed sign-off and every project step,
+and release 1.3 failed its clock report (clk_core 4.359 ns, skew 1.548 ns)
+and sign-off's port skew, after a second split of one clock leaf left a
+delay cell 542 um from it. Its WNS and hold are the lower of the two
+releases' sign-off figures. T17b took R17's release 1.3 ECO stage up again
+at round 1 with the mended script, as a trial only
+(``r17_rate_step.rst``).

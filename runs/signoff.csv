@@ -53,6 +53,12 @@ pollux_prml,bench_nco_step_scatter_full,9.86
 pollux_prml,bench_nco_swing_ppm,2628
 pollux_prml,bench_overflow_us_after_adc_reset,2.8
 pollux_prml,bench_overflow_us_first,106.4
+pollux_prml,bench_rate_step_error_ppm,693
+pollux_prml,bench_rate_step_failures,0
+pollux_prml,bench_rate_step_handover_frames,2.1
+pollux_prml,bench_rate_step_unlock_frames_down,5.8
+pollux_prml,bench_rate_step_unlock_frames_up,12.2
+pollux_prml,bench_rate_steps,48
 pollux_prml,bench_recovery_us_adc,48.9
 pollux_prml,bench_recovery_us_adc_clock_pause,53.89
 pollux_prml,bench_recovery_us_adc_clock_stopped_in_reset,74.68
@@ -63,19 +69,19 @@ pollux_prml,bench_short_words_checked,67
 pollux_prml,bench_tap_movement,3.6013
 pollux_prml,bench_taps,9
 pollux_prml,bench_words_checked,1040
-pollux_prml,cell_area_um2,464437
+pollux_prml,cell_area_um2,457509
 pollux_prml,core_area_um2,3.42514e+06
 pollux_prml,die_area_um2,3.50934e+06
-pollux_prml,excepted_endpoints,4510
+pollux_prml,excepted_endpoints,4014
 pollux_prml,exceptions,14
-pollux_prml,hold_slack_ns,0.040921
+pollux_prml,hold_slack_ns,0.051912
 pollux_prml,max_delays_ns,12.5
 pollux_prml,period_ns,12.5
-pollux_prml,power_mw,106.317
-pollux_prml,setup_slack_ns,0.196306
-pollux_prml,synth_cells,73572
-pollux_prml,timed_endpoints,17262
-pollux_prml,wire_length_um,2.35617e+06
+pollux_prml,power_mw,103.863
+pollux_prml,setup_slack_ns,0.642209
+pollux_prml,synth_cells,73539
+pollux_prml,timed_endpoints,17014
+pollux_prml,wire_length_um,2.16583e+06
 pollux_prml_compact,bench_acquisition_us,57.91
 pollux_prml_compact,bench_bits_checked,16640
 pollux_prml_compact,bench_blank_lead_bits,0
@@ -130,6 +136,12 @@ pollux_prml_compact,bench_nco_step_scatter_full,9.86
 pollux_prml_compact,bench_nco_swing_ppm,2628
 pollux_prml_compact,bench_overflow_us_after_adc_reset,2.8
 pollux_prml_compact,bench_overflow_us_first,106.4
+pollux_prml_compact,bench_rate_step_error_ppm,693
+pollux_prml_compact,bench_rate_step_failures,0
+pollux_prml_compact,bench_rate_step_handover_frames,2.1
+pollux_prml_compact,bench_rate_step_unlock_frames_down,5.8
+pollux_prml_compact,bench_rate_step_unlock_frames_up,12.2
+pollux_prml_compact,bench_rate_steps,48
 pollux_prml_compact,bench_recovery_us_adc,48.9
 pollux_prml_compact,bench_recovery_us_adc_clock_pause,53.89
 pollux_prml_compact,bench_recovery_us_adc_clock_stopped_in_reset,74.68
@@ -140,19 +152,19 @@ pollux_prml_compact,bench_short_words_checked,67
 pollux_prml_compact,bench_tap_movement,3.6013
 pollux_prml_compact,bench_taps,9
 pollux_prml_compact,bench_words_checked,1040
-pollux_prml_compact,cell_area_um2,456567
+pollux_prml_compact,cell_area_um2,457987
 pollux_prml_compact,core_area_um2,2.72474e+06
 pollux_prml_compact,die_area_um2,2.79992e+06
-pollux_prml_compact,excepted_endpoints,4006
+pollux_prml_compact,excepted_endpoints,4070
 pollux_prml_compact,exceptions,14
-pollux_prml_compact,hold_slack_ns,0.033048
+pollux_prml_compact,hold_slack_ns,0.048
 pollux_prml_compact,max_delays_ns,12.5
 pollux_prml_compact,period_ns,12.5
-pollux_prml_compact,power_mw,104.287
-pollux_prml_compact,setup_slack_ns,0.229162
-pollux_prml_compact,synth_cells,73572
-pollux_prml_compact,timed_endpoints,17010
-pollux_prml_compact,wire_length_um,2.27434e+06
+pollux_prml_compact,power_mw,104.326
+pollux_prml_compact,setup_slack_ns,0.506729
+pollux_prml_compact,synth_cells,73539
+pollux_prml_compact,timed_endpoints,17042
+pollux_prml_compact,wire_length_um,2.24817e+06
 pollux_prml_loop_freq,bench_acquisition_us,57.91
 pollux_prml_loop_freq,bench_bits_checked,16640
 pollux_prml_loop_freq,bench_blank_lead_bits,0
