@@ -47,7 +47,7 @@ R16    releases 1.2 and 2.1         f8c232c  GDS, sign-off    +0.196     0.000  
 B17    bench before and after       bb3c601  function         --         --          --          --        --     1 run fails, then passes
 T17    trial, ECO round 1           7560c07  ECO round 1      --         --          --          --        --     crash, then routed
 R17    releases 1.3 and 2.2         7560c07  GDS, sign-off    +0.507     0.000       +0.048      0         0      48.33% / 60.42%
-T17b   R17 ECO from round 1         7560c07  views            --         --          --          0         --     3.268 ns insertion
+T17b   R17 ECO from round 1         7560c07  GDS, sign-off    +0.642     0.000       +0.052      0         0      3.268 ns insertion
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851

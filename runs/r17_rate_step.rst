@@ -223,5 +223,11 @@ report gave:
     PASS clk_core skew at ss 0.457 ns (limit 0.6), arrivals 2.811 to 3.268 ns, flops alone 0.457 ns
     PASS capture flops found: 16 of 16
 
-T17b is a trial and no release: its stage was taken up again with
-a changed script, which is what a release must not come from.
+Sign-off on T17b's final database, in the copy, gave ``SIGNOFF FAIL
+pollux_prml (not signed off): 28 passed; failed: record``, with clocks 22 of
+22 (port skew 0.254 ns), setup +0.642 ns at ss and hold +0.052 ns at ff.
+Record failed because the copy's ``runs/signoff.csv`` still held R16's rows
+(setup 0.196 ns recorded) and none of the ratestep figures, and the lock was
+not compared, since the copy's parent held no locked limits. T17b is a
+trial and no release: its stage was taken up again with a changed script,
+which is what a release must not come from.

@@ -24,8 +24,8 @@ outline 20% smaller.
 | 2.0 | 21f5beb | `pollux_prml_compact`: release 1.1's function implemented again in a 2366.40 x 1183.20 um outline at 60% | at its commit | SIGNOFF PASS in R14 |
 | 1.2 | b72b215 | release 1.1's function with the first detector mends, implemented again from RTL in release 1.0's outline and floorplan | at its commit | not signed off: SIGNOFF PASS in R16 (29 passed), but the project's clock report failed clk_core insertion (3.523 ns) and skew (0.732 ns), and the database came from an ECO stage resumed with changed scripts |
 | 2.1 | b72b215 | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | at its commit | not signed off: SIGNOFF PASS in R16 (29 passed) and every project step passed, on a database from an ECO stage resumed with changed scripts, not from one `make signoff` |
-| 1.3 | a6429bc | release 1.2's function with the rate-step mend, implemented again from RTL in release 1.0's outline and floorplan | `build/flow/db/final.odb` | not signed off: R17's `make signoff` stopped at its hand-off views, whose clock report failed clk_core insertion (4.359 ns) and skew (1.548 ns); its sign-off run, by hand, gave SIGNOFF FAIL (28 passed; clocks: port skew 1.184 ns) |
-| 2.2 | a6429bc | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | `build/compact/flow/db/final.odb` | not signed off: SIGNOFF PASS in R17 (29 passed) inside one `make signoff` from a clean checkout, and every project step passed, run by hand after that make had stopped; the requirements sign off both releases in one passing run |
+| 1.3 | a6429bc | release 1.2's function with the rate-step mend, implemented again from RTL in release 1.0's outline and floorplan | at its commit (R17) | not signed off: R17's `make signoff` stopped at its hand-off views, whose clock report failed clk_core insertion (4.359 ns) and skew (1.548 ns); its sign-off run, by hand, gave SIGNOFF FAIL (28 passed; clocks: port skew 1.184 ns) |
+| 2.2 | a6429bc | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | at its commit (R17) | not signed off: SIGNOFF PASS in R17 (29 passed) inside one `make signoff` from a clean checkout, and every project step passed, run by hand after that make had stopped; the requirements sign off both releases in one passing run |
 
 Releases 1.3 and 2.2 mend faults of the frequency detector and the reference
 levels that releases 1.0 to 2.0 share, the first two of them already in
@@ -180,7 +180,8 @@ Open and weak points:
   of 1.184 ns against 0.5 (`signoff/pending`). The ECO stage left a copied
   delay cell behind on a second split of one leaf. 14f9267 mends it. A trial
   that took R17's stage up again at round 1 with that mend (T17b) reached
-  3.268 ns and 0.457 ns, but the layout has not been made again by one
+  3.268 ns and 0.457 ns, and sign-off's clocks check passed on it (port
+  skew 0.254 ns), but the layout has not been made again by one
   `make signoff`, so neither release is signed off.
 - **No `make signoff` has passed as one command on the current commit.**
   R17 stopped at release 1.3's views, and the remaining steps ran by hand.
@@ -248,9 +249,10 @@ checks (lock, design, bench, coverage, mutants), the loop probe runs and the
 reference-level check with its broken copies, beside the flows of release
 1.3 and of release 2.2 through global placement, each with its constraint
 and floorplan checks, the floorplan check's mutations, and `signoff run
---early` on its placed database. On a clean clone of commit a6429bc, with
-an empty HOME, it passed 12 of 12 steps in 37 min 1 s at lower priority
-while R17 used the machine.
+--early` on its placed database. On a clean clone of commit 8b6f24c, with
+an empty HOME, it passed 12 of 12 steps in 10 min 21 s beside a sign-off
+run, and on a6429bc in 37 min 1 s at lower priority while R17 used the
+machine. Later commits change only records and documents.
 
 To build and sign off both releases from a fresh clone, with `build/`
 empty:
