@@ -84,7 +84,8 @@ def main():
     with open(os.path.join(args.work, "vvp.log"), "w") as log:
         log.write(output)
     for line in output.splitlines():
-        if line.startswith("UNKNOWN") or line.startswith("FOUR_STATE demod_data") or "ERROR" in line \
+        if line.startswith("UNKNOWN") or line.startswith("FOUR_STATE demod_data") or line.startswith("FOUR_STATE read") \
+                or "ERROR" in line \
                 or "assert" in line.lower():
             print(line)
     summary = re.search(r"FOUR_STATE checked (\d+) core and (\d+) ring cycles, (\d+) with an unknown output", output)
@@ -93,9 +94,18 @@ def main():
         print("FOUR_STATE FAIL")
         return 1
     core_checks, ring_checks, unknowns = (int(value) for value in summary.groups())
+    # Every mapped register is read over the ring after each reset; a read
+    # that is not answered 0x81 never reached a register, so it fails
+    reads = re.search(r"FOUR_STATE ring reads (\d+) sent, (\d+) answered 0x81", output)
+    if not reads:
+        print(f"no count of ring reads in the log (log {args.work}/vvp.log)")
+        print("FOUR_STATE FAIL")
+        return 1
+    reads_sent, reads_answered = (int(value) for value in reads.groups())
     print(f"{len(rtl)} RTL files, {core_checks} clk_core and {ring_checks} clk_ring cycles checked, "
-          f"{unknowns} with an unknown control output, {time.time() - started:.0f} s")
-    good = unknowns == 0 and core_checks > 0 and ring_checks > 0
+          f"{unknowns} with an unknown control output or register read; {reads_sent} register reads, "
+          f"{reads_answered} answered 0x81; {time.time() - started:.0f} s")
+    good = unknowns == 0 and core_checks > 0 and ring_checks > 0 and reads_sent > 0 and reads_answered == reads_sent
     print("FOUR_STATE PASS" if good else "FOUR_STATE FAIL")
     return 0 if good else 1
 
