@@ -528,6 +528,36 @@ ref-adapt-check-mutants:
 		fi; \
 	done
 
+# LOST RESETS
+# Each case in FOUR_STATE_CASES must make the four-state check see an unknown
+# output; a check that fails without one, as when the case does not apply,
+# fails the target. Each case in RESET_BENCH_CASES must fail the bench's
+# +test=resets, whose core resets in mid-run read every LEVEL back.
+FOUR_STATE_CASES = tests/cases/four_state_aligned_reset_removed.patch tests/cases/reset_lost_ref_adapt_update1.patch
+RESET_BENCH_CASES = tests/cases/reset_lost_ref_adapt_update1.patch
+.PHONY: four-state-mutants reset-bench-mutants
+four-state-mutants:
+	@mkdir -p build/ownchecks; \
+	for case in $(FOUR_STATE_CASES); do \
+		name=$$(basename $$case .patch); \
+		log=build/ownchecks/four_state_$$name.log; \
+		if python3 signoff/four_state.py --patch $$case --work build/ownchecks/four_state_$$name > $$log 2>&1; then \
+			echo "mutant $$name: not caught"; exit 1; \
+		elif grep -q '^UNKNOWN' $$log; then \
+			echo "mutant $$name: caught: $$(grep -m1 '^UNKNOWN' $$log)"; \
+		else \
+			echo "mutant $$name: the check failed without an unknown output, see $$log"; exit 1; \
+		fi; \
+	done
+
+reset-bench-mutants: bench-source
+	@for case in $(RESET_BENCH_CASES); do \
+		name=$$(basename $$case .patch); \
+		result=$$(scripts/bench_case.sh build/reset_bench/$$name $$case resets); status=$$?; \
+		echo "mutant $$name: $$result"; \
+		test $$status -eq 0 || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, each group in order. Every step
 # runs even when an earlier one failed, and the last line counts them.
@@ -538,7 +568,10 @@ CI_FUNCTION_STEPS = \
 	"signoff run signoff/pollux_prml.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function" \
 	"$(MAKE) --no-print-directory loop-bench" \
 	"$(MAKE) --no-print-directory ref-adapt-check" \
-	"$(MAKE) --no-print-directory ref-adapt-check-mutants"
+	"$(MAKE) --no-print-directory ref-adapt-check-mutants" \
+	"python3 signoff/four_state.py --work build/ownchecks/four_state_ci" \
+	"$(MAKE) --no-print-directory four-state-mutants" \
+	"$(MAKE) --no-print-directory reset-bench-mutants"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \
