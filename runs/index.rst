@@ -48,6 +48,8 @@ B17    bench before and after       bb3c601  function         --         --     
 T17    trial, ECO round 1           7560c07  ECO round 1      --         --          --          --        --     crash, then routed
 R17    releases 1.3 and 2.2         7560c07  GDS, sign-off    +0.507     0.000       +0.048      0         0      48.33% / 60.42%
 T17b   R17 ECO from round 1         7560c07  GDS, sign-off    +0.642     0.000       +0.052      0         0      3.268 ns insertion
+F18    four-state, register reads   7560c07  function         --         --          --          --        --     lost reset caught
+B18    bench, core resets, levels   7560c07  function         --         --          --          --        --     lost reset caught
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -173,3 +175,8 @@ delay cell 542 um from it. Its WNS and hold are the lower of the two
 releases' sign-off figures. T17b took R17's release 1.3 ECO stage up again
 at round 1 with the mended script, as a trial only
 (``r17_rate_step.rst``).
+
+F18 is the four-state check with every mapped register read over the ring
+after each reset, and B18 the bench's resets run with four core resets
+while the levels adapt. Both pass on the RTL and fail on the copy that
+leaves ``update1`` out of ``ref_adapt``'s reset (``r18_lost_reset.rst``).

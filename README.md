@@ -117,15 +117,18 @@ first in R10 (`runs/r10_closing.rst`) and release 1.1 in R12
 
 ## Targets and measured results
 
-Every figure comes from run R17 (`runs/r17_rate_step.rst`), commit
-a6429bc: sign-off's run on each release's final database with its own
-extraction, and the project's own steps on the same databases. Release
+Every figure except the four-state row comes from run R17
+(`runs/r17_rate_step.rst`), commit a6429bc: sign-off's run on each
+release's final database with its own extraction, and the project's own steps on the same databases. Release
 2.2's sign-off ran inside `make signoff`; release 1.3's sign-off and the
 project's steps of both ran by hand in the same clone after `make signoff`
 stopped at release 1.3's views. Release 1.3's ADC capture figures are from
 the clock report as mended in 14f9267, run on R17's database. Figures that
 rest on the SRAMs' typical-only views are estimates. Releases 1.0 to 2.1
 have their figures in R12, R14 and R16.
+
+The four-state row comes from F18 (`runs/r18_lost_reset.rst`): the check as
+changed in 4a12f7a, run on the same RTL, which is unchanged since 7560c07.
 
 | target | specification | release 1.3, R17 | release 2.2, R17 |
 |---|---|---|---|
@@ -152,11 +155,23 @@ have their figures in R12, R14 and R16.
 | static IR drop | < 3% per rail | 0.800 mV (0.04%) at 103.9 mW, of which 54.3 mW from the SRAMs' Liberty, estimate | 0.816 mV (0.05%) at 104.3 mW, of which 54.3 mW from the SRAMs' Liberty, estimate |
 | signal layers | met1 to met4 | met1 to met4, 0 DRC, 0 antenna violations, LVS clean | met1 to met4, 0 DRC, 0 antenna violations, LVS clean |
 | scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist (3,492 flops) | all 8 chains shift a pattern on the final netlist (3,492 flops) |
-| four-state | no unknown control output after reset | none, 25 RTL files, 1,488 clk_core and 372 clk_ring cycles | none, 25 RTL files |
+| four-state | no unknown control output after reset | none, 25 RTL files, 5,416 clk_core and 1,354 clk_ring cycles, 140 register reads answered 0x81 (F18: the check of 4a12f7a, RTL unchanged since 7560c07) | the same RTL and check (F18) |
 | LOOP_FREQ | integrator without the proportional term, 0x0000 and 0xFFFF at the clamps | mean within 0.7 to 1.3 LSB of NCO_STEP's mean; 16 reads each at 0xFFFF and 0x0000 | the same |
 | pin orders | release 1.0's sides and order | placed by release 1.0's settings | west and east orders equal release 1.3's (2 of 2; the broken copy caught) |
 
 ## Closed and open
+
+Closed in F18 and B18 (`runs/r18_lost_reset.rst`):
+
+- **A lost reset in the reference-level update**: with `update1` left out of
+  `ref_adapt`'s reset (`tests/cases/reset_lost_ref_adapt_update1.patch`),
+  every CI test passed. The four-state check now reads every mapped register
+  over the ring after each reset. On that copy it finds the twelve LEVEL
+  registers unknown after power-up. The bench's resets run now resets the
+  core four times while the levels adapt, and reads every LEVEL back. With
+  the sign-off seed, two of those four resets find a level one stale update
+  away from its reset value. CI runs the four-state check and both broken
+  copies.
 
 Closed in R17 (`runs/r17_rate_step.rst`):
 
@@ -174,6 +189,12 @@ Closed in R17 (`runs/r17_rate_step.rst`):
   destroyed (T17).
 
 Open and weak points:
+
+- The resets run catches the lost reset of `update1` only when the flop was
+  set at the reset and the stale delta is not zero. That happened in two of
+  four resets with the sign-off seed and in one or two on each of eight more
+  seeds. After those resets only LEVEL is read back, not TAP. The
+  reference-level check never resets `ref_adapt` in mid-run.
 
 - **Release 1.3's clk_core insertion and skew**: 4.359 ns and 1.548 ns at
   ss against 3.5 and 0.6 (project clock report), and sign-off's port skew
@@ -245,14 +266,15 @@ configuration, `signoff/pollux_prml_loop_freq.toml`, serves at commit
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: lint, the function
-checks (lock, design, bench, coverage, mutants), the loop probe runs and the
-reference-level check with its broken copies, beside the flows of release
-1.3 and of release 2.2 through global placement, each with its constraint
-and floorplan checks, the floorplan check's mutations, and `signoff run
---early` on its placed database. On a clean clone of commit 8b6f24c, with
-an empty HOME, it passed 12 of 12 steps in 10 min 21 s beside a sign-off
-run, and on a6429bc in 37 min 1 s at lower priority while R17 used the
-machine. Later commits change only records and documents.
+checks (lock, design, bench, coverage, mutants), the loop probe runs, the
+reference-level check with its broken copies, the four-state check and the
+lost-reset cases (`make four-state-mutants`, `make reset-bench-mutants`),
+beside the flows of release 1.3 and of release 2.2 through global placement,
+each with its constraint and floorplan checks, the floorplan check's
+mutations, and `signoff run --early` on its placed database. On a clean
+clone of commit d173c5a, with an empty HOME and the machine to itself, it
+passed 15 of 15 steps in 12 min 44 s (`runs/r18_lost_reset.rst`). Later
+commits change only records and documents.
 
 To build and sign off both releases from a fresh clone, with `build/`
 empty:
@@ -273,7 +295,8 @@ start, and make stopped once release 2.2's sign-off had ended
 |---|---|
 | `make place` | synthesis, floorplan, placement and `build/flow/place.png` |
 | `make cts`, `make clock-report`, `make clock-paths` | the clock trees, their figures against the targets, and the tree paths of the latest and earliest sinks |
-| `make scan-shift`, `make four-state` | a shift through every chain; no unknown control output after reset |
+| `make scan-shift`, `make four-state` | a shift through every chain; no unknown control output or register read after reset |
+| `make four-state-mutants`, `make reset-bench-mutants` | each lost-reset case in `tests/cases` must give the four-state check an unknown output, or fail the bench's resets run (`scripts/bench_case.sh`) |
 | `make route`, `make eco` | routing, and the ECO rounds on the routed database until its check finds no miss |
 | `make final` | fill, GDS and `build/flow/route.png` |
 | `make views` | release 1.3's hand-off views in `build/views/`: GDS, LEF, netlist, func and shift SDC, slow and fast SPEF and Liberty, west and east pin orders and the capture view, each checked |
