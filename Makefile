@@ -392,11 +392,13 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 
 # BENCH
 # The released bench takes the bench patches of ECO 1, of the detector
-# change and of the rate-step mend in a copy under build/, which both sign-off configurations read. The
+# change and of the rate-step mend, then the project's bench additions in
+# tests/bench, in a copy under build/, which both sign-off configurations read.
+# The files in tb/ are the locked bench and are never edited. The
 # compact flow and the CI groups read the copy at the same time, so it is
 # made before they start, and each make takes its own temporary hash file.
 BENCH_SRC     = build/bench
-BENCH_PATCHES = eco/loop_freq/tb.patch eco/detector/tb.patch eco/rate_step/tb.patch
+BENCH_PATCHES = eco/loop_freq/tb.patch eco/detector/tb.patch eco/rate_step/tb.patch tests/bench/core_resets.patch
 
 $(BENCH_SRC)/source.hash: FORCE
 	@mkdir -p $(BENCH_SRC)

@@ -59,8 +59,10 @@ RTL through the release flow: release 1.3 with release 1.0's floorplan
 settings (`flow/`), whose frozen die and pins it keeps, and release 2.2 with
 release 2.0's (`flow/compact/`). The bench is the released bench with ECO
 1's bench patch and the bench patches of the two detector changes
-(`eco/detector/tb.patch`, `eco/rate_step/tb.patch`), which make applies to
-a copy in `build/bench/`. They add `+test=blank`, `+test=refshift`,
+(`eco/detector/tb.patch`, `eco/rate_step/tb.patch`), then the project's
+bench additions in `tests/bench/` (`core_resets.patch`), which make applies
+to a copy in `build/bench/`; the files in `tb/` are the locked bench and stay
+as locked. The detector patches add `+test=blank`, `+test=refshift`,
 `+test=levels` and `+test=ratestep`, each of which fails on the RTL before
 its mend and passes on the mended one (`runs/r16_detector_change.rst`,
 `runs/r17_rate_step.rst`), and make the REF_SHIFT 0 saturation check of
@@ -304,7 +306,7 @@ start, and make stopped once release 2.2's sign-off had ended
 | `make compact-compare-orders` | release 2.2's west and east pin orders against the full-size block's, release 1.3's (both views built) |
 | `make place-groute`, `make compact-place-groute` | a global route of the placed design with ideal clocks, for congestion and timing before the tree |
 | `make signoff` | sign-off of both releases, each followed by the project's own checks (scan shift, four-state, clock figures with the capture view, floorplan check; loop probe runs and the reference-level check for release 1.3, the pin-order comparison for release 2.2) |
-| `make bench-source` | the bench copy in `build/bench/`, with the bench patches of ECO 1 and of the two detector changes |
+| `make bench-source` | the bench copy in `build/bench/`, with the bench patches of ECO 1 and of the two detector changes and the additions in `tests/bench/` |
 | `make loop-bench` | the loop clamp and loop latency runs, which read inside the design |
 | `make ref-adapt-check`, `make ref-adapt-check-mutants` | `ref_adapt` against the model's pair update on random decided pairs; each broken copy in `tests/cases` must fail it |
 | `python3 model/run_long.py long` | the model's long adapted read |
