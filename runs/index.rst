@@ -180,3 +180,6 @@ F18 is the four-state check with every mapped register read over the ring
 after each reset, and B18 the bench's resets run with four core resets
 while the levels adapt. Both pass on the RTL and fail on the copy that
 leaves ``update1`` out of ``ref_adapt``'s reset (``r18_lost_reset.rst``).
+B18's core resets are the bench patch ``tests/bench/core_resets.patch``
+since af36ff3, whose CI dry run, with the locked files beside the checkout,
+passed 15 of 15 steps in 735 s (same record).

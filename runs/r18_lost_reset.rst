@@ -69,8 +69,14 @@ clk_ring cycles, no unknown output.
 Run B18: the bench's core resets
 --------------------------------
 
-``+test=resets`` (commit d173c5a) now ends its core-reset part with four more
-core resets while the levels adapt. Each one does the following:
+``+test=resets`` now ends its core-reset part with four more core resets
+while the levels adapt. The addition is the bench patch
+``tests/bench/core_resets.patch`` (commit af36ff3), which ``make
+bench-source`` applies to the bench copy in ``build/bench`` after the three
+other bench patches; ``tb/`` is the locked bench and is not edited. Commit
+d173c5a had made the same change in ``tb/pollux_prml_tb.sv`` itself, and
+af36ff3 builds a bench copy equal byte for byte to d173c5a's, so the results
+below hold for both. Each one does the following:
 
 #. Writes REF_SHIFT: 8, 15, 4 and 0 in turn.
 #. Waits 2 us and reads STATUS. LOCKED must be set.
@@ -117,9 +123,29 @@ CI's function group now also runs:
 * ``make reset-bench-mutants``.
 
 A dry run of ``bash .ci/run`` on a clean clone of d173c5a, with an empty
-HOME and the machine to itself, passed 15 of 15 steps in 764 s. Sign-off's
-function checks in it passed: bench 17 of 17 items, coverage, and mutants at
-28 of 30 and 17 of 20, the same as before.
+HOME and the machine to itself, passed 15 of 15 steps in 764 s. That clone
+had no locked limits beside it, so sign-off's lock check compared nothing
+(``N/A``), and the run missed that d173c5a had changed the locked bench. The
+project's CI, with the locked files beside the checkout, failed 3 of 15
+steps on it, each on the lock check: ``tb/pollux_prml_tb.sv`` changed.
+Sign-off's other function checks in the dry run passed: bench 17 of 17
+items, coverage, and mutants at 28 of 30 and 17 of 20, the same as before.
+The CI of af36ff3 is in the next section.
+
+CI of af36ff3
+-------------
+
+A dry run of ``bash .ci/run`` on a clean clone of af36ff3, with the locked
+files beside the checkout, an empty HOME and the machine to itself, passed
+15 of 15 steps in 735 s. The lock check passed, 3 of 3 items, in each of the
+three sign-off runs that make it: the function run and the two early runs.
+In the function run, design passed 14 of 14 items, bench 17 of 17, coverage
+4 of 4 and mutants 2 of 2, at 28 of 30 and 17 of 20 as before. Both
+lost-reset cases were caught:
+``reset_lost_ref_adapt_update1`` by the four-state check (first unknown at
+11,900 ns, byte 3 of the read of register 0x20) and by ``+test=resets``
+(REF_SHIFT 15: LEVEL[2] reads dc54 against dc00, at 905,403.1 ns), and
+``four_state_aligned_reset_removed`` by the four-state check.
 
 Open
 ----
