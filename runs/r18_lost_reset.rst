@@ -147,6 +147,11 @@ lost-reset cases were caught:
 (REF_SHIFT 15: LEVEL[2] reads dc54 against dc00, at 905,403.1 ns), and
 ``four_state_aligned_reset_removed`` by the four-state check.
 
+Commit af0357d takes the header lines off the bench patch, and the bench
+copy stays the same. Its dry run, made the same way, passed 15 of 15 steps
+in 804 s, with the same lock, bench and mutants results and both cases
+caught as above.
+
 Open
 ----
 

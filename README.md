@@ -274,8 +274,8 @@ lost-reset cases (`make four-state-mutants`, `make reset-bench-mutants`),
 beside the flows of release 1.3 and of release 2.2 through global placement,
 each with its constraint and floorplan checks, the floorplan check's
 mutations, and `signoff run --early` on its placed database. On a clean
-clone of commit af36ff3, with the locked files beside it, an empty HOME and
-the machine to itself, it passed 15 of 15 steps in 12 min 15 s
+clone of commit af0357d, with the locked files beside it, an empty HOME and
+the machine to itself, it passed 15 of 15 steps in 13 min 24 s
 (`runs/r18_lost_reset.rst`). Later commits change only records and
 documents.
 
