@@ -50,6 +50,7 @@ module ref_adapt (
   logic signed [18:0] error1;
   logic [3:0]         error_index0;
   logic [3:0]         error_index1;
+  logic [3:0]         error_shift;     // REF_SHIFT of the half step in error0 and error1
   logic [18:0]        settled0;
   logic [18:0]        settled1;
   logic               same_level_deadbeat;
@@ -165,6 +166,9 @@ module ref_adapt (
   // before the update lands, so the deltas of the two pairs ahead, which land in between, are
   // taken off the error: the pair that lands in the read cycle here, the next one in the cycle
   // after. Half a step is added before the shift, so that the levels carry no rounding bias.
+  // The REF_SHIFT of the half step is registered with the error, and the shift and the REF_SHIFT 0
+  // rule below take that copy, so each update is computed with one REF_SHIFT and a ring write of
+  // ADAPT_GAIN between the two stages moves no level by more than its own update.
   assign half = (19'd1 << ref_shift) >> 1;
   assign target0 = prefix_add(19'(signed'({held0, 6'b000000})), half, 1'b0);
   assign target1 = prefix_add(19'(signed'({held1, 6'b000000})), half, 1'b0);
@@ -194,6 +198,7 @@ module ref_adapt (
     error1 <= prefix_add(partial1, ~19'(current1), 1'b1);
     error_index0 <= index0;
     error_index1 <= index1;
+    error_shift <= ref_shift;
   end
 
   // STEP SIZE
@@ -205,7 +210,7 @@ module ref_adapt (
   // At REF_SHIFT 0 each update alone sets its level to the sample, so when both samples of a
   // pair select one level only the newer update is taken; summed, the two would reflect the old
   // error instead of removing it.
-  assign same_level_deadbeat = update1 && (error_index1 == error_index0) && (ref_shift == 4'd0);
+  assign same_level_deadbeat = update1 && (error_index1 == error_index0) && (error_shift == 4'd0);
 
   clock_gate u_gate_step (
     .clk         (clk),
@@ -215,8 +220,8 @@ module ref_adapt (
   );
 
   always_ff @(posedge clk_step) begin
-    delta0 <= 17'(signed'(settled0) >>> ref_shift);
-    delta1 <= 17'(signed'(settled1) >>> ref_shift);
+    delta0 <= 17'(signed'(settled0) >>> error_shift);
+    delta1 <= 17'(signed'(settled1) >>> error_shift);
     delta_index0 <= error_index0;
     delta_index1 <= error_index1;
   end
