@@ -132,9 +132,9 @@ Releases 1.3 and 2.2
 --------------------
 
 Releases 1.3 and 2.2 add the rate-step mend of the specification's
-Frequency acquisition section: after a step of the channel rate over 1/64,
-the detector unlocks and hands over at the new rate, within the bounds that
-*Pollux-PRML interface* gives (Register map). Nothing changes at the ports
+Frequency acquisition section: after a step of the channel rate of 3% or
+more, the detector unlocks and hands over at the new rate, within the bounds
+that *Pollux-PRML interface* gives (Register map). Nothing changes at the ports
 or in the register map. Both are new implementation runs, so every view
 changes again. They keep the outlines, pins and straps of releases 1.2 and
 2.1, and release 2.2's west and east pin orders equal release 1.3's.

@@ -264,15 +264,25 @@ Unused bits read 0 and ignore writes. Every other address answers 0x84.
   detector's hand-over until four accepted sync spacings in a row disagree
   with the NCO step by more than 1/64. On a clean disc the words are right
   from half a frame after LOCKED rises.
-* A rate step under 1/64 is pulled in by the loop alone, in up to 600 us,
-  with LOCKED at 1 and the words wrong meanwhile. The loop follows a wobble
-  of 0.21% at up to 1 kHz and a drift of 1%/ms without a slip.
-* A larger step, such as the step of the channel rate after a seek, is
-  acquired again. On a clean disc LOCKED falls at most 29.3 us (16,383
+* The rate figures below hold for channel rates under the top rate. At
+  159.84 Mb/s the channel must be free of rate error, as for the sample
+  FIFO.
+* A rate step under 1.3% is followed within 600 us, with the words wrong
+  meanwhile. Either the loop pulls it in with LOCKED at 1, or the detector
+  unlocks and hands over again. The loop follows a wobble of 0.21% at up to
+  1 kHz and a drift of 1%/ms without a slip.
+* A step of 3% or more, such as the step of the channel rate after a seek,
+  is acquired again. On a clean disc LOCKED falls at most 29.3 us (16,383
   quarter samples) plus seven frames after the step, and the block hands
   over at the new rate within eight frames after that. The 29.3 us are
   spent where the new marks stay under the candidate threshold until the
   reference is dropped.
+* After a step from 1.3% to 3%, the words on a clean disc are right again
+  within 3 ms. Either the loop pulls the step in with LOCKED at 1, or the
+  detector unlocks and hands over at the new rate. The unlock can come late
+  or not at all, because the step that the spacings are judged against
+  swings with the proportional term while the loop slips, and a spacing
+  within 1/64 of it restarts the count of four.
 * NCO_STEP is the step in use, proportional term included, so single reads
   scatter by 0.1 to 0.3% with noise while the locked frequency moves far
   less. A limit on the frequency is therefore judged on a mean of several

@@ -5,9 +5,9 @@
    endtask
  
 +  // TEST: RATESTEP
-+  // A clean CD at 24x whose channel rate steps up by 3.0% and back, several times. A step over
-+  // 1/64 must unlock the frequency detector, which then hands over at the new rate, and the words
-+  // after the hand-over are judged. The channel model keeps its phase across a rate change, so
++  // A clean CD at 24x whose channel rate steps up by 3.0% and back, several times. A step of 3%
++  // or more must unlock the frequency detector, which then hands over at the new rate, and the
++  // words after the hand-over are judged. The channel model keeps its phase across a rate change, so
 +  // each step is in frequency only. Steps fall at a different point of the frame each time.
 +  localparam real RATE_STEP_LOW = 103.72;
 +  localparam real RATE_STEP_HIGH = 106.83;

@@ -138,7 +138,7 @@ changed in 4a12f7a, run on the same RTL, which is unchanged since 7560c07.
 | hold, both modes | slack >= 0 | +0.052 ns func and shift at ff | +0.058 ns func, +0.048 ns shift at ff |
 | throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s on the workload run | 159.82 Mb/s |
 | hand-over after a noisy blank stretch | LOCKED within the usual few frames of the disc's return | LOCKED 91.2 us after the disc returned (`+test=blank`), words judged | the same RTL and bench |
-| rate step of a CD | a step over 1/64 unlocks, and hand-over within 8 frames | 24 steps each way between 103.72 and 106.83 Mb/s: unlock within 12.2 frames up and 5.8 down (bound 12.5), hand-over 2.1 frames later, step within 693 ppm, words judged (`+test=ratestep`) | the same |
+| rate step of a CD | a step of 3% or more unlocks within 29.3 us plus seven frames, and the block hands over within 8 frames after that | 24 steps each way between 103.72 and 106.83 Mb/s: unlock within 12.2 frames up and 5.8 down (bound 12.5), hand-over 2.1 frames later, step within 693 ppm, words judged (`+test=ratestep`) | the same |
 | clean disc at REF_SHIFT 0 | no bit error | 766 words judged at 4x DVD, none wrong (`+test=refshift`) | the same |
 | levels at REF_SHIFT 0 and 1 | within the spread of their samples | LEVEL[0] and LEVEL[11] at most 17.0 units from ideal at REF_SHIFT 0 and 9.0 at REF_SHIFT 1, limit 24 (`+test=levels`); every level equal to the model's on random pairs (`make ref-adapt-check`) | the same |
 | timing loop | <= 13 core cycles | worst 12 per step change at 4x DVD and 24x CD, 10 at 159.84 Mb/s (`make loop-bench`) | the same RTL loop |
