@@ -463,7 +463,10 @@ Reference levels
 
 Each sample's final five-bit pattern selects one of the 12 levels, and the
 level moves toward the delayed equalizer output. In accumulator units the
-update is round((64 y - level) / 2^REF_SHIFT), saturated to 16 bits. This
+update is round((64 y - level) / 2^REF_SHIFT), saturated to 16 bits. An
+update takes one REF_SHIFT, the one in force on the clock edge after its pair
+is decided, for its rounding, its shift and the REF_SHIFT 0 rule below, so a
+ring write of REF_SHIFT takes effect from one update to the next. This
 follows "Improved partial response maximum likelihood method combining
 modulation code" (Section 2.3) and lets the detector follow mark-edge shift on
 recordable discs. A pair's updates are computed from the levels with every

@@ -13,9 +13,15 @@ from pollux_model import PATTERN_INDEX, TARGET_LEVELS, ref_update  # noqa: E402
 # Each update lands on the fourth edge after its pair is presented, and the trace line of a
 # cycle is written after that cycle's edge.
 LAG = 3
-SHIFTS = (0, 1, 2, 4, 8)
+SHIFTS = (0, 1, 2, 4, 8, "changing")
 SEEDS = (1, 2)
 PAIRS = 3000
+
+# A pair's update takes the REF_SHIFT of the cycle after the pair's own, in which its error is
+# registered. In the changing runs REF_SHIFT takes a new value from 0 to 15 in about one cycle
+# of three, so every pair of settings meets in both directions.
+SHIFT_TAKEN = 1
+CHANGE_RATE = 0.3
 
 
 def stimulus(seed):
@@ -38,11 +44,25 @@ def stimulus(seed):
     return rows
 
 
-def model_trace(rows, shift):
+def shift_plan(setting, seed, cycles):
+    if setting != "changing":
+        return [setting] * cycles
+    rnd = random.Random(1000 + seed)
+    shifts = []
+    shift = 15
+    for _ in range(cycles):
+        if rnd.random() < CHANGE_RATE:
+            shift = rnd.randint(0, 15)
+        shifts.append(shift)
+    return shifts
+
+
+def model_trace(rows, shifts):
     levels = [level << 6 for level in TARGET_LEVELS]
     history = []
     trace = []
-    for valid, bit0, bit1, y0, y1 in rows:
+    for cycle, (valid, bit0, bit1, y0, y1) in enumerate(rows):
+        shift = shifts[min(cycle + SHIFT_TAKEN, len(shifts) - 1)]
         if valid:
             if len(history) >= 4:
                 window = history[-4:] + [bit0, bit1]
@@ -78,11 +98,11 @@ def main():
     for shift in SHIFTS:
         for seed in SEEDS:
             rows = stimulus(seed)
+            shifts = shift_plan(shift, seed, len(rows))
             name = os.path.join(args.work, f"shift{shift}_seed{seed}")
             with open(name + ".stim", "w") as handle:
-                handle.write(f"{shift}\n")
-                for valid, bit0, bit1, y0, y1 in rows:
-                    handle.write(f"{valid} {bit0} {bit1} {y0 & 1023} {y1 & 1023}\n")
+                for (valid, bit0, bit1, y0, y1), row_shift in zip(rows, shifts):
+                    handle.write(f"{valid} {bit0} {bit1} {y0 & 1023} {y1 & 1023} {row_shift}\n")
             result = subprocess.run([binary, f"+stimulus={name}.stim", f"+trace={name}.trace"],
                                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
             if result.returncode != 0 or not os.path.exists(name + ".trace"):
@@ -90,7 +110,7 @@ def main():
                 failed += 1
                 continue
             got = [[int(field) for field in line.split()] for line in open(name + ".trace")]
-            expected = model_trace(rows, shift)
+            expected = model_trace(rows, shifts)
             if len(got) != len(rows) + 6:
                 print(f"FAIL REF_SHIFT {shift} seed {seed}: {len(got)} trace lines for {len(rows)} cycles")
                 failed += 1

@@ -30,7 +30,6 @@ module ref_adapt_tb;
 
   int stimulus;
   int trace;
-  int fields;
   int shift;
   int valid;
   int bit0;
@@ -53,14 +52,13 @@ module ref_adapt_tb;
     trace = $fopen(trace_name, "w");
     if (stimulus == 0 || trace == 0)
       $fatal(1, "cannot open the stimulus or the trace");
-    fields = $fscanf(stimulus, "%d\n", shift);
-    ref_shift = 4'(shift);
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
 
-    // one line per cycle: valid, two final bits (older first), two samples
-    while ($fscanf(stimulus, "%d %d %d %d %d\n", valid, bit0, bit1, y0, y1) == 5) begin
+    // one line per cycle: valid, two final bits (older first), two samples, REF_SHIFT
+    while ($fscanf(stimulus, "%d %d %d %d %d %d\n", valid, bit0, bit1, y0, y1, shift) == 6) begin
       @(negedge clk);
+      ref_shift = 4'(shift);
       dec_valid = valid[0];
       dec_bits = {bit1[0], bit0[0]};
       sample0 = 10'(y0);
