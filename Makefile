@@ -393,12 +393,14 @@ check-floorplan-mutants: $(STAMPS)/global_place.done
 # BENCH
 # The released bench takes the bench patches of ECO 1, of the detector
 # change and of the rate-step mend, then the project's bench additions in
-# tests/bench, in a copy under build/, which both sign-off configurations read.
+# tests/bench and the REF_SHIFT change run, in a copy under build/, which
+# both sign-off configurations read.
 # The files in tb/ are the locked bench and are never edited. The
 # compact flow and the CI groups read the copy at the same time, so it is
 # made before they start, and each make takes its own temporary hash file.
 BENCH_SRC     = build/bench
-BENCH_PATCHES = eco/loop_freq/tb.patch eco/detector/tb.patch eco/rate_step/tb.patch tests/bench/core_resets.patch
+BENCH_PATCHES = eco/loop_freq/tb.patch eco/detector/tb.patch eco/rate_step/tb.patch tests/bench/core_resets.patch \
+                eco/ref_shift/tb.patch
 
 $(BENCH_SRC)/source.hash: FORCE
 	@mkdir -p $(BENCH_SRC)
@@ -533,11 +535,12 @@ ref-adapt-check-mutants:
 # LOST RESETS
 # Each case in FOUR_STATE_CASES must make the four-state check see an unknown
 # output; a check that fails without one, as when the case does not apply,
-# fails the target. Each case in RESET_BENCH_CASES must fail the bench's
-# +test=resets, whose core resets in mid-run read every LEVEL back.
+# fails the target. Each CASE:TEST in BENCH_CASES must fail the bench's
+# +test=TEST: the lost reset fails the resets run, whose core resets in
+# mid-run read every LEVEL back, and REF_SHIFT taken late fails refchange.
 FOUR_STATE_CASES = tests/cases/four_state_aligned_reset_removed.patch tests/cases/reset_lost_ref_adapt_update1.patch
-RESET_BENCH_CASES = tests/cases/reset_lost_ref_adapt_update1.patch
-.PHONY: four-state-mutants reset-bench-mutants
+BENCH_CASES = tests/cases/reset_lost_ref_adapt_update1.patch:resets tests/cases/ref_shift_taken_at_step.patch:refchange
+.PHONY: four-state-mutants bench-case-mutants
 four-state-mutants:
 	@mkdir -p build/ownchecks; \
 	for case in $(FOUR_STATE_CASES); do \
@@ -552,10 +555,11 @@ four-state-mutants:
 		fi; \
 	done
 
-reset-bench-mutants: bench-source
-	@for case in $(RESET_BENCH_CASES); do \
+bench-case-mutants: bench-source
+	@for pair in $(BENCH_CASES); do \
+		case=$${pair%%:*}; test_name=$${pair##*:}; \
 		name=$$(basename $$case .patch); \
-		result=$$(scripts/bench_case.sh build/reset_bench/$$name $$case resets); status=$$?; \
+		result=$$(scripts/bench_case.sh build/bench_case/$$name $$case $$test_name); status=$$?; \
 		echo "mutant $$name: $$result"; \
 		test $$status -eq 0 || exit 1; \
 	done
@@ -573,7 +577,7 @@ CI_FUNCTION_STEPS = \
 	"$(MAKE) --no-print-directory ref-adapt-check-mutants" \
 	"python3 signoff/four_state.py --work build/ownchecks/four_state_ci" \
 	"$(MAKE) --no-print-directory four-state-mutants" \
-	"$(MAKE) --no-print-directory reset-bench-mutants"
+	"$(MAKE) --no-print-directory bench-case-mutants"
 CI_FLOW_STEPS = \
 	"$(MAKE) --no-print-directory ci-flow" \
 	"$(MAKE) --no-print-directory check-floorplan-mutants" \

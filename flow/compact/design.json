@@ -27,7 +27,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=dvd4x", "+test=cd24x", "+test=resets", "+test=syncfault", "+test=taps", "+test=loopstep",
-                 "+test=detector", "+test=ring,lmsshift,testmode", "+test=loopfreq", "+test=blank,ratestep", "+test=refshift,levels"]
+                 "+test=detector", "+test=ring,lmsshift,testmode", "+test=loopfreq", "+test=blank,ratestep", "+test=refshift,levels,refchange"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pollux_model.py",
