@@ -9,7 +9,10 @@ What is seen at the ports and in the registers is specified in *Pollux-PRML
 interface*, and the design and its budgets in *Pollux-PRML read detector*
 (the specification).
 
-The block is signed off at run R10 (commit d21d299), which is release 1.0.
+The current releases are 1.4, in the frozen outline, and 2.3, the same RTL
+in the compact outline, both signed off in run R20 (section Releases 1.4
+and 2.3). The block was first signed off at run R10 (commit d21d299), which
+is release 1.0.
 Figures below come from R10 unless a line names another source. Sign-off
 gave this verdict::
 
@@ -152,6 +155,47 @@ and lane skews (176 and 220 ps at ss) are inside their targets. A top must
 not balance its clocks to release 1.3's views. Sign-off read a static drop
 of 0.800 mV for release 1.3 at 103.9 mW and 0.816 mV for release 2.2 at
 104.3 mW, estimates, since the SRAMs' power is their typical Liberty's.
+Releases 1.4 and 2.3 replace them.
+
+Releases 1.4 and 2.3
+--------------------
+
+Releases 1.4 and 2.3 add the mend of the specification's Reference levels
+section for a change of REF_SHIFT: each level update takes one REF_SHIFT for
+its rounding and its shift, so a ring write of ADAPT_GAIN no longer throws a
+level off, and a clean disc is read without error across the change. Nothing
+changes at the ports or in the register map. Both are new implementation
+runs from the mended RTL, so every view changes again. They keep the
+outlines, pins and straps of releases 1.3 and 2.2, and release 2.3's west
+and east pin orders equal release 1.4's.
+
+Both are signed off. Run R20 (``runs/r19_ref_shift.rst``) laid both out in
+one ``make signoff`` from a clean checkout of f13b6a6, and sign-off and every
+project step passed:
+
+::
+
+    SIGNOFF PASS pollux_prml: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pollux_prml_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================  ========================  ========================
+figure                      release 1.4               release 2.3
+==========================  ========================  ========================
+clk_core at ss              2.772 to 3.219 ns,        2.790 to 3.253 ns,
+                            skew 0.447 ns             skew 0.463 ns
+clk_adc at the capture      1.376 to 1.528 ns         1.413 to 1.585 ns
+flops, ss
+lane capture skew, ss       73 and 192 ps,            80 and 145 ps,
+                            192 ps lane to lane       145 ps lane to lane
+lane capture skew, ff       30 and 74 ps, 74 ps       33 and 58 ps, 58 ps
+setup at ss, func           +0.156 ns                 +0.163 ns
+hold at ff                  +0.047 ns                 +0.011 ns
+static drop, power          0.800 mV at 103.4 mW      0.817 mV at 104.3 mW
+==========================  ========================  ========================
+
+The drop and power are estimates, since the SRAMs' power is their typical
+Liberty's. Release 2.3's capture view is in
+``runs/capture_view_r20_compact.txt``.
 
 Outline and pins
 ----------------
@@ -514,10 +558,13 @@ The SRAMs have typical views only, so these figures are estimates:
 Open items
 ----------
 
-* Hold margin at ff is small, +0.048 ns in func and +0.046 ns in shift (R10),
-  after the 50 ps hold uncertainty. In func the least margin is on a scan
-  data input inside the equalizer, in shift on the ADC lane inputs (0 ns
-  minimum delay from the mean clk_adc arrival).
+* Hold margin at ff is small, after the 50 ps hold uncertainty: +0.075 ns
+  in func and +0.047 ns in shift for release 1.4, and +0.011 ns in both
+  modes for release 2.3 (R20). The least margins lie on the equalizer's
+  sample history (release 2.3), on the delay line into the LMS update
+  (release 1.4, func) and on the ADC lane inputs (release 1.4, shift, with
+  0 ns minimum delay from the mean clk_adc arrival).
+  Release 1.0 had +0.048 and +0.046 ns (R10).
 * The hand-off SDC picks its reference clock pins (``-reference_pin``) from
   the arrivals at the slow corner. At ff the named pin need not sit at the
   mean arrival, so the chip should read the port delays as referred to the

@@ -50,6 +50,10 @@ R17    releases 1.3 and 2.2         7560c07  GDS, sign-off    +0.507     0.000  
 T17b   R17 ECO from round 1         7560c07  GDS, sign-off    +0.642     0.000       +0.052      0         0      3.268 ns insertion
 F18    four-state, register reads   7560c07  function         --         --          --          --        --     lost reset caught
 B18    bench, core resets, levels   7560c07  function         --         --          --          --        --     lost reset caught
+B19    bench, REF_SHIFT change      2e659a5  function         --         --          --          --        --     1 run fails, then passes
+T19    trial views, release 1.4     2e659a5  GDS, views       --         --          --          0         --     3.219 ns insertion
+R19    releases 1.4 and 2.3         2e659a5  GDS, sign-off    +0.156     0.000       +0.011      0         0      stale pending row
+R20    releases 1.4 and 2.3         2e659a5  GDS, sign-off    +0.156     0.000       +0.011      0         0      48.35% / 60.45%
 =====  ===========================  =======  ===============  =========  ==========  ==========  ========  =====  =====================
 
 P1's fast-corner figures are setup +4.892 ns and hold +0.166 ns, P2's +4.851
@@ -183,3 +187,13 @@ leaves ``update1`` out of ``ref_adapt``'s reset (``r18_lost_reset.rst``).
 B18's core resets are the bench patch ``tests/bench/core_resets.patch``
 since af36ff3, whose CI dry run, with the locked files beside the checkout,
 passed 15 of 15 steps in 735 s (same record).
+
+B19 is the bench's refchange run and the reference-level check with
+REF_SHIFT changing, both failing on the RTL before the REF_SHIFT mend and
+passing on 2e659a5's. T19 built release 1.4's views from 2e659a5 as a trial.
+R19 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 7686829:
+release 2.3 passed, and release 1.4 failed sign-off only on a pending row
+that had nothing left to cover. R20 is the same on a fresh clone of
+f13b6a6, without the pending list. WNS and hold are the lower of the two
+releases' sign-off figures, and the databases of T19, R19 and R20's release
+1.4 are byte-identical (``r19_ref_shift.rst``).

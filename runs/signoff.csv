@@ -61,27 +61,33 @@ pollux_prml,bench_rate_step_unlock_frames_up,12.2
 pollux_prml,bench_rate_steps,48
 pollux_prml,bench_recovery_us_adc,48.9
 pollux_prml,bench_recovery_us_adc_clock_pause,53.89
-pollux_prml,bench_recovery_us_adc_clock_stopped_in_reset,74.68
+pollux_prml,bench_recovery_us_adc_clock_stopped_in_reset,17.78
 pollux_prml,bench_recovery_us_core,12.59
 pollux_prml,bench_recovery_us_overrun,8.47
+pollux_prml,bench_ref_change_level_worst_units_cd,52
+pollux_prml,bench_ref_change_level_worst_units_dvd,54
+pollux_prml,bench_ref_changes_cd,12
+pollux_prml,bench_ref_changes_dvd,12
+pollux_prml,bench_ref_changes_failed_cd,0
+pollux_prml,bench_ref_changes_failed_dvd,0
 pollux_prml,bench_ring_bytes_checked,5089
 pollux_prml,bench_short_words_checked,67
 pollux_prml,bench_tap_movement,3.6013
 pollux_prml,bench_taps,9
 pollux_prml,bench_words_checked,1040
-pollux_prml,cell_area_um2,457509
+pollux_prml,cell_area_um2,456889
 pollux_prml,core_area_um2,3.42514e+06
 pollux_prml,die_area_um2,3.50934e+06
-pollux_prml,excepted_endpoints,4014
+pollux_prml,excepted_endpoints,4054
 pollux_prml,exceptions,14
-pollux_prml,hold_slack_ns,0.051912
+pollux_prml,hold_slack_ns,0.046739
 pollux_prml,max_delays_ns,12.5
 pollux_prml,period_ns,12.5
-pollux_prml,power_mw,103.863
-pollux_prml,setup_slack_ns,0.642209
-pollux_prml,synth_cells,73539
-pollux_prml,timed_endpoints,17014
-pollux_prml,wire_length_um,2.16583e+06
+pollux_prml,power_mw,103.409
+pollux_prml,setup_slack_ns,0.156373
+pollux_prml,synth_cells,73649
+pollux_prml,timed_endpoints,17050
+pollux_prml,wire_length_um,2.16719e+06
 pollux_prml_compact,bench_acquisition_us,57.91
 pollux_prml_compact,bench_bits_checked,16640
 pollux_prml_compact,bench_blank_lead_bits,0
@@ -144,27 +150,33 @@ pollux_prml_compact,bench_rate_step_unlock_frames_up,12.2
 pollux_prml_compact,bench_rate_steps,48
 pollux_prml_compact,bench_recovery_us_adc,48.9
 pollux_prml_compact,bench_recovery_us_adc_clock_pause,53.89
-pollux_prml_compact,bench_recovery_us_adc_clock_stopped_in_reset,74.68
+pollux_prml_compact,bench_recovery_us_adc_clock_stopped_in_reset,17.78
 pollux_prml_compact,bench_recovery_us_core,12.59
 pollux_prml_compact,bench_recovery_us_overrun,8.47
+pollux_prml_compact,bench_ref_change_level_worst_units_cd,52
+pollux_prml_compact,bench_ref_change_level_worst_units_dvd,54
+pollux_prml_compact,bench_ref_changes_cd,12
+pollux_prml_compact,bench_ref_changes_dvd,12
+pollux_prml_compact,bench_ref_changes_failed_cd,0
+pollux_prml_compact,bench_ref_changes_failed_dvd,0
 pollux_prml_compact,bench_ring_bytes_checked,5089
 pollux_prml_compact,bench_short_words_checked,67
 pollux_prml_compact,bench_tap_movement,3.6013
 pollux_prml_compact,bench_taps,9
 pollux_prml_compact,bench_words_checked,1040
-pollux_prml_compact,cell_area_um2,457987
+pollux_prml_compact,cell_area_um2,459038
 pollux_prml_compact,core_area_um2,2.72474e+06
 pollux_prml_compact,die_area_um2,2.79992e+06
-pollux_prml_compact,excepted_endpoints,4070
+pollux_prml_compact,excepted_endpoints,4134
 pollux_prml_compact,exceptions,14
-pollux_prml_compact,hold_slack_ns,0.048
+pollux_prml_compact,hold_slack_ns,0.010771
 pollux_prml_compact,max_delays_ns,12.5
 pollux_prml_compact,period_ns,12.5
-pollux_prml_compact,power_mw,104.326
-pollux_prml_compact,setup_slack_ns,0.506729
-pollux_prml_compact,synth_cells,73539
-pollux_prml_compact,timed_endpoints,17042
-pollux_prml_compact,wire_length_um,2.24817e+06
+pollux_prml_compact,power_mw,104.274
+pollux_prml_compact,setup_slack_ns,0.162643
+pollux_prml_compact,synth_cells,73649
+pollux_prml_compact,timed_endpoints,17090
+pollux_prml_compact,wire_length_um,2.26485e+06
 pollux_prml_loop_freq,bench_acquisition_us,57.91
 pollux_prml_loop_freq,bench_bits_checked,16640
 pollux_prml_loop_freq,bench_blank_lead_bits,0

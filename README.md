@@ -8,12 +8,12 @@ per core cycle with an eight-state Viterbi detector whose reference levels
 adapt to the disc, and sends 16-bit words of NRZI channel bits to the
 demodulator on the east edge. It is one flat block in sky130hd at 80 MHz with
 six SRAM macros, configured over the chip's register ring. The current
-releases are 1.3, in the block's frozen outline, and 2.2, the same RTL in an
+releases are 1.4, in the block's frozen outline, and 2.3, the same RTL in an
 outline 20% smaller.
 
-![Routed layout, release 1.3](runs/routed.png)
+![Routed layout, release 1.4](runs/routed.png)
 
-![Routed layout, release 2.2](runs/routed_compact.png)
+![Routed layout, release 2.3](runs/routed_compact.png)
 
 ## Releases
 
@@ -26,10 +26,12 @@ outline 20% smaller.
 | 2.1 | b72b215 | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | at its commit | not signed off: SIGNOFF PASS in R16 (29 passed) and every project step passed, on a database from an ECO stage resumed with changed scripts, not from one `make signoff` |
 | 1.3 | a6429bc | release 1.2's function with the rate-step mend, implemented again from RTL in release 1.0's outline and floorplan | at its commit (R17) | not signed off: R17's `make signoff` stopped at its hand-off views, whose clock report failed clk_core insertion (4.359 ns) and skew (1.548 ns); its sign-off run, by hand, gave SIGNOFF FAIL (28 passed; clocks: port skew 1.184 ns) |
 | 2.2 | a6429bc | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | at its commit (R17) | not signed off: SIGNOFF PASS in R17 (29 passed) inside one `make signoff` from a clean checkout, and every project step passed, run by hand after that make had stopped; the requirements sign off both releases in one passing run |
+| 1.4 | f13b6a6 | release 1.3's function with the REF_SHIFT mend, implemented again from RTL in release 1.0's outline and floorplan | at its commit (R20) | SIGNOFF PASS in R20 (29 passed), with release 2.3 in one `make signoff` from a clean checkout, every project step passing |
+| 2.3 | f13b6a6 | the same RTL in release 2.0's outline and floorplan (`pollux_prml_compact`) | at its commit (R20) | SIGNOFF PASS in R20 (29 passed), in the same `make signoff` |
 
-Releases 1.3 and 2.2 mend faults of the frequency detector and the reference
+Releases 1.4 and 2.3 mend faults of the frequency detector and the reference
 levels that releases 1.0 to 2.0 share, the first two of them already in
-releases 1.2 and 2.1:
+releases 1.2 and 2.1, and the third in releases 1.3 and 2.2:
 
 - **Hand-over after a noisy blank stretch.** A long noise run in a blank
   stretch could set the mark peak above the disc's marks while no reference
@@ -51,26 +53,36 @@ releases 1.2 and 2.1:
   and the block stayed locked at the old step with every word wrong. Every
   candidate that becomes the reference now moves the peak, so the detector
   unlocks and hands over at the new rate (specification, Frequency
-  acquisition; releases 1.3 and 2.2 only).
+  acquisition; releases 1.3 and 2.2 on).
+- **A change of REF_SHIFT.** The half step for rounding took the REF_SHIFT
+  of the cycle in which a level's error was registered, and the shift took
+  that of the next cycle, so a ring write from REF_SHIFT 15 to 0 between the
+  two moved a level by up to 256 units and a clean disc read wrong words.
+  REF_SHIFT is now registered with the error, and each update takes that
+  one (specification, Reference levels; releases 1.4 and 2.3 only).
 
 The mends are in `rtl/`, which holds release 1.1's RTL, LOOP_FREQ
 included, with the mends. Both releases are new implementation runs of that
-RTL through the release flow: release 1.3 with release 1.0's floorplan
-settings (`flow/`), whose frozen die and pins it keeps, and release 2.2 with
+RTL through the release flow: release 1.4 with release 1.0's floorplan
+settings (`flow/`), whose frozen die and pins it keeps, and release 2.3 with
 release 2.0's (`flow/compact/`). The bench is the released bench with ECO
-1's bench patch and the bench patches of the two detector changes
-(`eco/detector/tb.patch`, `eco/rate_step/tb.patch`), then the project's
-bench additions in `tests/bench/` (`core_resets.patch`), which make applies
+1's bench patch and the bench patches of the detector changes
+(`eco/detector/tb.patch`, `eco/rate_step/tb.patch`), the project's bench
+additions in `tests/bench/` (`core_resets.patch`), and the REF_SHIFT change's
+bench patch (`eco/ref_shift/tb.patch`), which make applies
 to a copy in `build/bench/`; the files in `tb/` are the locked bench and stay
-as locked. The detector patches add `+test=blank`, `+test=refshift`,
-`+test=levels` and `+test=ratestep`, each of which fails on the RTL before
-its mend and passes on the mended one (`runs/r16_detector_change.rst`,
-`runs/r17_rate_step.rst`), and make the REF_SHIFT 0 saturation check of
+as locked. The detector and REF_SHIFT patches add `+test=blank`,
+`+test=refshift`, `+test=levels`, `+test=ratestep` and `+test=refchange`,
+each of which fails
+on the RTL before its mend and passes on the mended one
+(`runs/r16_detector_change.rst`, `runs/r17_rate_step.rst`,
+`runs/r19_ref_shift.rst`), and make the REF_SHIFT 0 saturation check of
 `+test=detector` follow the new rule. Some tests run one after the other in
-one run (`ring`, `lmsshift` and `testmode`; `refshift` and `levels`;
-`blank` and `ratestep`), so that the bench keeps the twelve runs that
-sign-off allows. `make ref-adapt-check` compares `ref_adapt` with the
-model's pair update on random decided pairs at five REF_SHIFT settings.
+one run (`ring`, `lmsshift` and `testmode`; `refshift`, `levels` and
+`refchange`; `blank` and `ratestep`), so that the bench keeps the twelve
+runs that sign-off allows. `make ref-adapt-check` compares `ref_adapt` with
+the model's pair update on random decided pairs at five REF_SHIFT settings
+and with REF_SHIFT changing in about one cycle of three.
 
 ECO 1's netlist scripts, its RTL patch, its make file and its sign-off
 configuration (`eco/loop_freq/`, `eco/loop_freq.mk`,
@@ -81,34 +93,21 @@ longer part of the build or CI. They run at commit 21f5beb, where
 applied to the bench. No release tag is in the repository; releases are
 named by commit.
 
-Neither release 1.3 nor release 2.2 is signed off. Run R17
-(`runs/r17_rate_step.rst`) is `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of commit a6429bc with an empty build directory and HOME. Both
+Releases 1.4 and 2.3 are signed off by run R20 (`runs/r19_ref_shift.rst`),
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit f13b6a6
+with an empty build directory and HOME and the locked files beside it. Both
 releases ran from synthesis through the ECO stage without a restart
-(release 1.3 in three rounds, release 2.2 in two) to GDS. Release 2.2's
-sign-off run then gave
+(release 1.4 in one round, release 2.3 in two) to GDS, and sign-off gave
 
+    SIGNOFF PASS pollux_prml: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pollux_prml_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and release 1.3's hand-off views failed their check on the clock report, so
-`make signoff` stopped there. clk_core reaches release 1.3's latest sink
-4.359 ns after the port at ss, against 3.5, and its skew is 1.548 ns,
-against 0.6. The ECO stage split one clock leaf twice, and the second split
-left the delay cell that the first had given the new leaf 542 um from it.
-The stage is mended (14f9267), but the mend has not run in a whole
-`make signoff`. The same report missed two capture flops of 16, because
-antenna diodes sit on two ADC lane nets; the report now passes over diodes.
-
-The rest of the run's steps were then run by hand in the same clone, as
-`make signoff` lists them. Release 1.3's sign-off run gave
-
-    SIGNOFF FAIL pollux_prml (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
-
-with the same late leaf as its port skew (1.184 ns at ss, against 0.5).
-Of the 16 project steps, 14 passed, and the two that failed are release
-1.3's sign-off run and its clock report. Each miss
-stands in `signoff/pending` with its figure. Releases 1.2 and 2.1, from R16,
-are not signed off either (releases table).
+and all 16 steps of `make signoff` passed. Release 1.4's clk_core reaches
+its sinks 2.772 to 3.219 ns after the port at ss, against 3.5, a skew of
+0.447 ns against 0.6, and sign-off's port skew is 0.163 ns against 0.5. No
+row is pending. The run before it, R19 on 7686829, built byte-identical
+databases of release 1.4 and failed only on a pending row that had nothing
+left to cover.
 
 Releases 1.0, 1.1 and 2.0 were last built and signed off together in run
 R14 (`runs/r14_release_2_0.rst`), `make signoff SIGNOFF_FLAGS=--record` on a
@@ -119,103 +118,90 @@ first in R10 (`runs/r10_closing.rst`) and release 1.1 in R12
 
 ## Targets and measured results
 
-Every figure except the four-state row comes from run R17
-(`runs/r17_rate_step.rst`), commit a6429bc: sign-off's run on each
-release's final database with its own extraction, and the project's own steps on the same databases. Release
-2.2's sign-off ran inside `make signoff`; release 1.3's sign-off and the
-project's steps of both ran by hand in the same clone after `make signoff`
-stopped at release 1.3's views. Release 1.3's ADC capture figures are from
-the clock report as mended in 14f9267, run on R17's database. Figures that
-rest on the SRAMs' typical-only views are estimates. Releases 1.0 to 2.1
-have their figures in R12, R14 and R16.
+Every figure comes from run R20 (`runs/r19_ref_shift.rst`), commit f13b6a6:
+sign-off's run on each release's final database with its own extraction,
+and the project's own steps on the same databases, all inside one
+`make signoff`. Figures that rest on the SRAMs' typical-only views are
+estimates. Releases 1.0 to 2.2 have their figures in R12, R14, R16 and R17.
 
-The four-state row comes from F18 (`runs/r18_lost_reset.rst`): the check as
-changed in 4a12f7a, run on the same RTL, which is unchanged since 7560c07.
-
-| target | specification | release 1.3, R17 | release 2.2, R17 |
+| target | specification | release 1.4, R20 | release 2.3, R20 |
 |---|---|---|---|
-| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.642 ns in func (shift +3.890); at ff +4.694, at tt +4.326 | +0.507 ns in func (shift +4.934); at ff +4.663, at tt +4.168 |
-| hold, both modes | slack >= 0 | +0.052 ns func and shift at ff | +0.058 ns func, +0.048 ns shift at ff |
+| core clock, setup at ss with 5% OCV | 12.5 ns, slack >= 0 | +0.156 ns in func (shift +4.398); at ff +4.653, at tt +4.264 | +0.163 ns in func (shift +4.239); at ff +4.727, at tt +4.334 |
+| hold, both modes | slack >= 0 | +0.075 ns func, +0.047 ns shift at ff | +0.011 ns func and shift at ff |
 | throughput | 2 bits per cycle, >= 159.5 Mb/s | 159.82 Mb/s on the workload run | 159.82 Mb/s |
 | hand-over after a noisy blank stretch | LOCKED within the usual few frames of the disc's return | LOCKED 91.2 us after the disc returned (`+test=blank`), words judged | the same RTL and bench |
 | rate step of a CD | a step of 3% or more unlocks within 29.3 us plus seven frames, and the block hands over within 8 frames after that | 24 steps each way between 103.72 and 106.83 Mb/s: unlock within 12.2 frames up and 5.8 down (bound 12.5), hand-over 2.1 frames later, step within 693 ppm, words judged (`+test=ratestep`) | the same |
-| clean disc at REF_SHIFT 0 | no bit error | 766 words judged at 4x DVD, none wrong (`+test=refshift`) | the same |
+| clean disc at REF_SHIFT 0 | no bit error | every word judged at 4x DVD, none wrong (`+test=refshift`) | the same |
+| change of REF_SHIFT | a clean disc read without error across a change | 12 changes from 15 to 0 on a 4x DVD and on a 24x CD disc, no word wrong, every level within 54 (DVD) and 52 (CD) units of ideal one frame later, limit 128 (`+test=refchange`); every level equal to the model's after every edge with REF_SHIFT changing in one cycle of three (`make ref-adapt-check`) | the same |
 | levels at REF_SHIFT 0 and 1 | within the spread of their samples | LEVEL[0] and LEVEL[11] at most 17.0 units from ideal at REF_SHIFT 0 and 9.0 at REF_SHIFT 1, limit 24 (`+test=levels`); every level equal to the model's on random pairs (`make ref-adapt-check`) | the same |
 | timing loop | <= 13 core cycles | worst 12 per step change at 4x DVD and 24x CD, 10 at 159.84 Mb/s (`make loop-bench`) | the same RTL loop |
 | final decision latency | <= 255 pairs | 197 pairs (checked at elaboration) | 197 pairs |
-| starting utilization | 48% (2.x: 60%) | 48.33% placed, before the tree (floorplan check); the frozen die is kept | 60.42% placed, before the tree (floorplan check) |
+| starting utilization | 48% (2.x: 60%) | 48.35% placed, before the tree (floorplan check); the frozen die is kept | 60.45% placed, before the tree (floorplan check) |
 | outline | 2:1, frozen at RTL freeze, 3,509,000 to 3,509,700 um2 (2.x: at most 2,850,000 um2) | die 2649.28 x 1324.64 um, 3,509,342 um2, equal to the frozen outline (floorplan check) | die 2366.40 x 1183.20 um, 2,799,924 um2, ratio 2.0000 |
 | macro area | >= 1,194,000 um2 | 1,194,518 um2 | 1,194,518 um2 |
-| planned size | 72,000 cells at TAPS = 9 | 73,539 after synthesis, 71,892 logic cells | 73,539 after synthesis, 71,892 logic cells |
+| planned size | 72,000 cells at TAPS = 9 | 73,649 after synthesis, 72,005 logic cells | 73,649 after synthesis, 72,005 logic cells |
 | coverage | 90% lines and branches | 99.67% lines, 99.61% branches | 99.67% lines, 99.61% branches |
 | bench mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | **missed**: 4.359 ns and 1.548 ns at ss (the project's clock report with sign-off's SPEF); sign-off's clocks check fails port skew, 1.184 ns at ss against 0.5 | 3.349 ns and 0.470 ns at ss (the project's clock report with sign-off's SPEF) |
-| clk_adc insertion | 1.0 to 2.0 ns at ss | 1.376 to 1.539 ns at the capture flops | 1.454 to 1.620 ns at the capture flops |
-| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 176 / 220 ps, 220 ps at ss; 71 / 89 ps, 89 ps at ff | 107 / 65 ps, 107 ps at ss; 41 / 23 ps, 41 ps at ff (`runs/capture_view_r17_compact.txt`) |
-| clock pin slew | <= 150 ps at tt | 124.3 ps | 120.0 ps |
+| clk_core insertion and skew | < 3.5 ns, < 0.6 ns at ss | 3.219 ns and 0.447 ns at ss (the project's clock report with sign-off's SPEF); sign-off's port skew 0.163 ns at ss against 0.5 | 3.253 ns and 0.463 ns at ss; port skew 0.177 ns |
+| clk_adc insertion | 1.0 to 2.0 ns at ss | 1.376 to 1.528 ns at the capture flops | 1.413 to 1.585 ns at the capture flops |
+| lane capture skew | < 400 ps per lane, < 800 ps lane to lane | 73 / 192 ps, 192 ps at ss; 30 / 74 ps, 74 ps at ff | 80 / 145 ps, 145 ps at ss; 33 / 58 ps, 58 ps at ff (`runs/capture_view_r20_compact.txt`) |
+| clock pin slew | <= 150 ps at tt | 122.0 ps | 126.5 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | none over the limits at ss, tt or ff (electrical 19 of 19) | none over the limits at ss, tt or ff (electrical 19 of 19) |
-| static IR drop | < 3% per rail | 0.800 mV (0.04%) at 103.9 mW, of which 54.3 mW from the SRAMs' Liberty, estimate | 0.816 mV (0.05%) at 104.3 mW, of which 54.3 mW from the SRAMs' Liberty, estimate |
+| static IR drop | < 3% per rail | 0.800 mV (0.04%) at 103.4 mW, of which 54.3 mW from the SRAMs' Liberty, estimate | 0.817 mV (0.05%) at 104.3 mW, of which 54.3 mW from the SRAMs' Liberty, estimate |
 | signal layers | met1 to met4 | met1 to met4, 0 DRC, 0 antenna violations, LVS clean | met1 to met4, 0 DRC, 0 antenna violations, LVS clean |
-| scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist (3,492 flops) | all 8 chains shift a pattern on the final netlist (3,492 flops) |
-| four-state | no unknown control output after reset | none, 25 RTL files, 5,416 clk_core and 1,354 clk_ring cycles, 140 register reads answered 0x81 (F18: the check of 4a12f7a, RTL unchanged since 7560c07) | the same RTL and check (F18) |
+| scan | 8 chains, one domain each | all 8 chains shift a pattern on the final netlist (3,496 flops) | all 8 chains shift a pattern on the final netlist (3,496 flops) |
+| four-state | no unknown control output after reset | none, 25 RTL files, 5,416 clk_core and 1,354 clk_ring cycles, 140 register reads answered 0x81 | the same |
 | LOOP_FREQ | integrator without the proportional term, 0x0000 and 0xFFFF at the clamps | mean within 0.7 to 1.3 LSB of NCO_STEP's mean; 16 reads each at 0xFFFF and 0x0000 | the same |
-| pin orders | release 1.0's sides and order | placed by release 1.0's settings | west and east orders equal release 1.3's (2 of 2; the broken copy caught) |
+| pin orders | release 1.0's sides and order | placed by release 1.0's settings | west and east orders equal release 1.4's (2 of 2; the broken copy caught) |
 
 ## Closed and open
 
-Closed in F18 and B18 (`runs/r18_lost_reset.rst`):
+Closed in B19 and R20 (`runs/r19_ref_shift.rst`):
 
-- **A lost reset in the reference-level update**: with `update1` left out of
-  `ref_adapt`'s reset (`tests/cases/reset_lost_ref_adapt_update1.patch`),
-  every CI test passed. The four-state check now reads every mapped register
-  over the ring after each reset. On that copy it finds the twelve LEVEL
-  registers unknown after power-up. The bench's resets run now resets the
-  core four times while the levels adapt, and reads every LEVEL back. With
-  the sign-off seed, two of those four resets find a level one stale update
-  away from its reset value. CI runs the four-state check and both broken
-  copies.
+- **A change of REF_SHIFT**: `+test=refchange` fails on the RTL before the
+  mend, with 19 wrong words after 5 of 24 changes from 15 to 0, and passes
+  on the mended RTL, on the sign-off disc and on five more channel draws.
+  The reference-level check, with REF_SHIFT changing in about one cycle of
+  three, fails the RTL before the mend and passes the mended one. CI runs
+  both broken copies.
+- **Release 1.4's clk_core insertion and skew**: 3.219 ns and 0.447 ns at
+  ss, sign-off's port skew 0.163 ns, from the ECO stage as mended in
+  14f9267, in one `make signoff`.
+- **Both releases signed off in one `make signoff`**: R20, SIGNOFF PASS on
+  each and all 16 steps passing.
+- **Rate-step bounds**: the interface notes give bounds for steps under
+  1.3%, from 1.3% to 3%, and of 3% or more, where the earlier notes put the
+  line at 1/64.
 
-Closed in R17 (`runs/r17_rate_step.rst`):
-
-- **Rate steps of a CD**: `+test=ratestep` (a clean 24x CD stepped to
-  106.83 Mb/s and back 24 times) fails on the RTL before the mend, with
-  LOCKED still set 12.5 frames after two of the steps up, and passes on the
-  mended RTL, on the sign-off disc and on eight more. The specification's
-  Frequency acquisition section and the model state the peak rule, and the
-  interface notes give the unlock and hand-over bounds.
-- **Release 2.2**: laid out, with its ECO stage, in one `make signoff` from
-  a clean checkout, SIGNOFF PASS, clk_core insertion 3.349 ns and skew
-  0.470 ns, every project step passing.
-- **Two ECO stage faults**: a split leaf's delay cells left behind (release
-  1.2's 3.523 ns), and a crash of the antenna repair after stale diodes were
-  destroyed (T17).
+Closed earlier: the lost reset of `update1` (F18, B18), the rate steps of a
+CD and two ECO stage faults (R17).
 
 Open and weak points:
 
+- `+test=refchange` changes REF_SHIFT from 15 to 0 only, on two clean discs
+  with LMS cleared. Other pairs of settings and both directions are covered
+  by the reference-level check alone. The words catch the fault, and the
+  level reads caught it in one run of those tried.
+- The sign-off bench's twelve runs took 42 s together in R19's release 1.4
+  sign-off, on a loaded machine, where sign-off notes that over 40 s the
+  gate-level and mutant runs slow down. R20's sign-off runs gave no such
+  note.
+- The rate-step bounds for steps under 3% rest on a sweep of about 2,000
+  steps with a diagnostic bench that is not part of the project. The bench
+  runs only 3.0% steps of a CD.
+- **Hold at ff**: +0.047 ns (release 1.4) and +0.011 ns (release 2.3).
+- **Setup at ss**: +0.156 ns (release 1.4) and +0.163 ns (release 2.3),
+  down from +0.642 and +0.507 ns in R17, on paths of the equalizer.
 - The resets run catches the lost reset of `update1` only when the flop was
   set at the reset and the stale delta is not zero. That happened in two of
   four resets with the sign-off seed and in one or two on each of eight more
   seeds. After those resets only LEVEL is read back, not TAP. The
   reference-level check never resets `ref_adapt` in mid-run.
-
-- **Release 1.3's clk_core insertion and skew**: 4.359 ns and 1.548 ns at
-  ss against 3.5 and 0.6 (project clock report), and sign-off's port skew
-  of 1.184 ns against 0.5 (`signoff/pending`). The ECO stage left a copied
-  delay cell behind on a second split of one leaf. 14f9267 mends it. A trial
-  that took R17's stage up again at round 1 with that mend (T17b) reached
-  3.268 ns and 0.457 ns, and sign-off's clocks check passed on it (port
-  skew 0.254 ns), but the layout has not been made again by one
-  `make signoff`, so neither release is signed off.
-- **No `make signoff` has passed as one command on the current commit.**
-  R17 stopped at release 1.3's views, and the remaining steps ran by hand.
-  R17's clone also had its release 1.3 capture view rewritten by the mended
-  clock report before those steps ran.
 - The ratestep run's bound of 12.5 frames lies 0.3 frames above the mended
   RTL's worst unlock, and a first bound of 10 frames failed the mended RTL
   too. LOCKED staying set for hundreds of frames was not reproduced by the
   bench, whose worst before the mend was 29.5 frames. The run covers CD
   only, and DVD rate steps are not run.
-- **Hold at ff**: +0.052 ns (release 1.3) and +0.048 ns (release 2.2).
 - The levels run reads 20 frames after the words match, not two as the
   fault's own procedure did: before the taps settle, about 150 us after
   reset at this rate, the samples of 00000 and 11111 spread up to 55 units,
@@ -235,8 +221,8 @@ Open and weak points:
   showed the pipeline faults, and the detector check (`+test=detector`) does
   not catch a doubled update at REF_SHIFT 0 since its rule changed; the
   refshift and levels runs do.
-- The detector changes were not put through a plan review as ECO 1 and the
-  derivative were (`doc/design_review.rst`).
+- The detector changes and the REF_SHIFT mend were not put through a plan
+  review as ECO 1 and the derivative were (`doc/design_review.rst`).
 - The loop probe runs read inside the design, so they run outside the
   sign-off bench, by `make loop-bench` in CI and in `make signoff`.
 - Counted per sample as the model counts, the loop reaches its 13-cycle bound
@@ -256,9 +242,9 @@ Open and weak points:
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off and
-is configured in `signoff/pollux_prml.toml` (release 1.3) and
-`signoff/pollux_prml_compact.toml` (release 2.2), with its open items in
-`signoff/pending`, and OpenROAD with
+is configured in `signoff/pollux_prml.toml` (release 1.4) and
+`signoff/pollux_prml_compact.toml` (release 2.3), with no pending list,
+and OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
 Icarus Verilog, KLayout, GNU patch, flock, Python 3 with NumPy, and the sky130A PDK
 with sky130_fd_sc_hd and its SRAM macros (`$PDK_ROOT`). Release 1.1's
@@ -270,44 +256,44 @@ configuration, `signoff/pollux_prml_loop_freq.toml`, serves at commit
 The test command is `bash .ci/run`, which runs `make ci`: lint, the function
 checks (lock, design, bench, coverage, mutants), the loop probe runs, the
 reference-level check with its broken copies, the four-state check and the
-lost-reset cases (`make four-state-mutants`, `make reset-bench-mutants`),
-beside the flows of release 1.3 and of release 2.2 through global placement,
+bench cases (`make four-state-mutants`, `make bench-case-mutants`),
+beside the flows of release 1.4 and of release 2.3 through global placement,
 each with its constraint and floorplan checks, the floorplan check's
 mutations, and `signoff run --early` on its placed database. On a clean
-clone of commit af0357d, with the locked files beside it, an empty HOME and
-the machine to itself, it passed 15 of 15 steps in 13 min 24 s
-(`runs/r18_lost_reset.rst`). Later commits change only records and
-documents.
+clone of commit f13b6a6, with the locked files beside it and an empty HOME,
+it passed 15 of 15 steps in 42 min at lower priority while R20 used the
+machine (`runs/r19_ref_shift.rst`). With the machine to itself it took
+13 min 24 s at af0357d (`runs/r18_lost_reset.rst`). Later commits change
+only records and documents.
 
 To build and sign off both releases from a fresh clone, with `build/`
 empty:
 
-    make signoff SIGNOFF_FLAGS=--record   # releases 1.3 and 2.2 (compact), views, sign-off of each
+    make signoff SIGNOFF_FLAGS=--record   # releases 1.4 and 2.3 (compact), views, sign-off of each
 
-`make views` builds release 1.3 alone, to its hand-off views, and
-`make compact` release 2.2. On this machine (15 cores, 47 GB), `make signoff`
-runs release 1.3 with `NUM_CORES` 8 and `ROUTE_CORES` 12 and the derivative
-beside it with `COMPACT_CORES` and `COMPACT_ROUTE_CORES` 7. In R17 both
-releases were routed within 66 minutes of the start and through their ECO
-stages within 100 minutes. Release 1.3's views failed 1 h 55 min after the
-start, and make stopped once release 2.2's sign-off had ended
-(`runs/r17_rate_step.rst`). No
-`make signoff` of the current commit has passed.
+`make views` builds release 1.4 alone, to its hand-off views, and
+`make compact` release 2.3. On this machine (15 cores, 47 GB), `make signoff`
+runs release 1.4 with `NUM_CORES` 8 and `ROUTE_CORES` 12 and the derivative
+beside it with `COMPACT_CORES` and `COMPACT_ROUTE_CORES` 7. In R20, which
+shared the machine with the end of R19 and with a CI dry run, release 1.4's
+views were done 1 h 20 min after the start and release 2.3's after
+1 h 53 min, and `make signoff` ended after 2 h 12 min with 16 of 16 steps
+passed (`runs/r19_ref_shift.rst`).
 
 | command | result |
 |---|---|
 | `make place` | synthesis, floorplan, placement and `build/flow/place.png` |
 | `make cts`, `make clock-report`, `make clock-paths` | the clock trees, their figures against the targets, and the tree paths of the latest and earliest sinks |
 | `make scan-shift`, `make four-state` | a shift through every chain; no unknown control output or register read after reset |
-| `make four-state-mutants`, `make reset-bench-mutants` | each lost-reset case in `tests/cases` must give the four-state check an unknown output, or fail the bench's resets run (`scripts/bench_case.sh`) |
+| `make four-state-mutants`, `make bench-case-mutants` | each lost-reset case in `tests/cases` must give the four-state check an unknown output, and each bench case must fail its bench run (the lost reset `resets`, REF_SHIFT taken late `refchange`; `scripts/bench_case.sh`) |
 | `make route`, `make eco` | routing, and the ECO rounds on the routed database until its check finds no miss |
 | `make final` | fill, GDS and `build/flow/route.png` |
-| `make views` | release 1.3's hand-off views in `build/views/`: GDS, LEF, netlist, func and shift SDC, slow and fast SPEF and Liberty, west and east pin orders and the capture view, each checked |
-| `make compact`, `make compact-STAGE` | release 2.2 in `build/compact/`: any stage of the release flow above (`compact-place`, `compact-cts`, `compact-route`, `compact-final`) with the compact floorplan, and `make compact` to its hand-off views in `build/compact/views/` and `build/compact/flow/route.png` |
-| `make compact-compare-orders` | release 2.2's west and east pin orders against the full-size block's, release 1.3's (both views built) |
+| `make views` | release 1.4's hand-off views in `build/views/`: GDS, LEF, netlist, func and shift SDC, slow and fast SPEF and Liberty, west and east pin orders and the capture view, each checked |
+| `make compact`, `make compact-STAGE` | release 2.3 in `build/compact/`: any stage of the release flow above (`compact-place`, `compact-cts`, `compact-route`, `compact-final`) with the compact floorplan, and `make compact` to its hand-off views in `build/compact/views/` and `build/compact/flow/route.png` |
+| `make compact-compare-orders` | release 2.3's west and east pin orders against the full-size block's, release 1.4's (both views built) |
 | `make place-groute`, `make compact-place-groute` | a global route of the placed design with ideal clocks, for congestion and timing before the tree |
-| `make signoff` | sign-off of both releases, each followed by the project's own checks (scan shift, four-state, clock figures with the capture view, floorplan check; loop probe runs and the reference-level check for release 1.3, the pin-order comparison for release 2.2) |
-| `make bench-source` | the bench copy in `build/bench/`, with the bench patches of ECO 1 and of the two detector changes and the additions in `tests/bench/` |
+| `make signoff` | sign-off of both releases, each followed by the project's own checks (scan shift, four-state, clock figures with the capture view, floorplan check; loop probe runs and the reference-level check for release 1.4, the pin-order comparison for release 2.3) |
+| `make bench-source` | the bench copy in `build/bench/`, with the bench patches of ECO 1 and of the detector changes, the additions in `tests/bench/` and the REF_SHIFT change's patch |
 | `make loop-bench` | the loop clamp and loop latency runs, which read inside the design |
 | `make ref-adapt-check`, `make ref-adapt-check-mutants` | `ref_adapt` against the model's pair update on random decided pairs; each broken copy in `tests/cases` must fail it |
 | `python3 model/run_long.py long` | the model's long adapted read |
